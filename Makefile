@@ -1,0 +1,91 @@
+# FLOW SETTINGS
+DESIGN      := garmisch_frm
+BUILD       ?= build
+OUT         := $(BUILD)/$(DESIGN)
+DESIGN_JSON ?= design.json
+THREADS     ?= 8
+ASAP7_VT    ?= LVT RVT
+REPAIR_VT   ?= SLVT
+ABC_DELAY   ?= 850
+LIB_DIR     := $(BUILD)/asap7/lib
+PLATFORM    := $(FLOW_HOME)/platforms/asap7
+
+export DESIGN OUT THREADS ASAP7_VT REPAIR_VT ABC_DELAY LIB_DIR
+
+design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1))
+RTL_FILES    = $(call design_field,files)
+RTL_INC      = $(call design_field,inc)
+
+STAGE    := flow/stage.sh
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: flow libs synth scan floorplan pdn place check-floorplan test-floorplan-check clean-flow
+
+flow: place
+
+# LIBRARIES
+# Run-time copies of the kit's Liberty, unpacked for Yosys and ABC.
+LIB_GROUPS := AO_%_nldm_211120 INVBUF_%_nldm_220122 OA_%_nldm_211120 SIMPLE_%_nldm_211120
+LIB_NAMES  := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF,$(foreach group,$(LIB_GROUPS),asap7sc7p5t_$(subst %,$(vt)_$(corner),$(group)).lib)))
+
+libs: $(addprefix $(LIB_DIR)/,$(LIB_NAMES)) $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(LIB_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
+	@mkdir -p $(LIB_DIR)
+	gzip -dc $< > $@.tmp && mv $@.tmp $@
+
+$(LIB_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib
+	@mkdir -p $(LIB_DIR)
+	cp $< $@
+
+# SYNTHESIS
+synth: libs
+	@mkdir -p $(OUT)/logs
+	RTL_FILES="$(RTL_FILES)" RTL_INC="$(RTL_INC)" \
+	$(STAGE) synth $(OUT)/1_synth.v $(OUT)/hash $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl -- \
+	    yosys -q -l $(OUT)/logs/1_synth.log -c flow/synth.tcl
+
+# SCAN
+scan: synth
+	$(STAGE) scan $(OUT)/2_scan.odb $(OUT)/hash $(OUT)/1_synth.v $(OUT)/1_synth_reset_sync.txt \
+	    flow/config.tcl flow/scan_swap.tcl -- \
+	    $(OPENROAD) -log $(OUT)/logs/2_scan.log flow/scan_swap.tcl
+
+# FLOORPLAN
+floorplan: scan
+	$(STAGE) floorplan $(OUT)/3_floorplan.odb $(OUT)/hash $(OUT)/2_scan.odb \
+	    flow/config.tcl flow/floorplan.tcl -- \
+	    $(OPENROAD) -log $(OUT)/logs/3_floorplan.log flow/floorplan.tcl
+
+# POWER GRID
+pdn: floorplan
+	$(STAGE) pdn $(OUT)/4_pdn.odb $(OUT)/hash $(OUT)/3_floorplan.odb \
+	    flow/config.tcl flow/pdn.tcl -- \
+	    $(OPENROAD) -log $(OUT)/logs/4_pdn.log flow/pdn.tcl
+
+# PLACEMENT
+SDC_FILES := constraints/garmisch_frm_flow.sdc constraints/garmisch_frm_func.sdc constraints/garmisch_frm_lockups.sdc
+
+place: pdn
+	$(STAGE) place $(OUT)/5_place.odb $(OUT)/hash $(OUT)/4_pdn.odb $(SDC_FILES) \
+	    flow/config.tcl flow/place.tcl flow/scan_stitch.tcl flow/timing_report.tcl -- \
+	    env QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(OUT)/logs/5_place.log flow/place.tcl
+
+# FLOORPLAN CHECK
+check-floorplan: place
+	$(OPENROAD) -log $(OUT)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# The check must fail on a database with one macro flipped.
+test-floorplan-check: place
+	@mkdir -p $(OUT)/tests
+	$(OPENROAD) -log $(OUT)/logs/flip_macro.log tests/cases/flip_macro.tcl
+	@if CHECK_DB=$(OUT)/tests/flipped_macro.odb $(OPENROAD) -log $(OUT)/logs/check_flipped.log \
+	        scripts/check_floorplan.tcl > /dev/null; then \
+	    echo "floorplan check passed a flipped macro"; exit 1; \
+	fi
+	@grep -q "FAIL.*orientation" $(OUT)/logs/check_flipped.log || \
+	    { echo "floorplan check failed without naming the orientation"; exit 1; }
+	@echo "floorplan check fails on a flipped macro, as it must"
+
+clean-flow:
+	rm -rf $(OUT)
