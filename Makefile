@@ -41,7 +41,7 @@ $(LIB_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib
 # SYNTHESIS
 synth: libs
 	@mkdir -p $(OUT)/logs
-	RTL_FILES="$(RTL_FILES)" RTL_INC="$(RTL_INC)" \
+	RTL_FILES="$(RTL_FILES)" RTL_INC="$(RTL_INC)" RTL_DEFINES="$(RTL_DEFINES)" \
 	$(STAGE) synth $(OUT)/1_synth.v $(OUT)/hash $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl -- \
 	    yosys -q -l $(OUT)/logs/1_synth.log -c flow/synth.tcl
 
@@ -89,3 +89,20 @@ test-floorplan-check: place
 
 clean-flow:
 	rm -rf $(OUT)
+
+# SIMULATION
+include tb/sim.mk
+
+# CONTINUOUS INTEGRATION
+SIGNOFF_CONFIG := signoff/garmisch_frm.toml
+CI_CHECKS      ?= lock,design,bench,mutants
+
+.PHONY: ci ci-function ci-early
+
+ci: ci-function place ci-early check-floorplan test-floorplan-check
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_function
+
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/5_place.odb -j $(THREADS) --out $(BUILD)/signoff/ci_early

@@ -33,6 +33,9 @@ set slang_args [list --top $design --keep-hierarchy --ignore-assertions]
 foreach dir $::env(RTL_INC) {
     lappend slang_args -I $dir
 }
+foreach define [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : {}}] {
+    lappend slang_args -D $define
+}
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 

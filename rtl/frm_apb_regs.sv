@@ -94,8 +94,6 @@ module frm_apb_regs
   logic [63:0] active_map_q;
   logic        lane_map_lo_write;
   logic        lane_map_hi_write;
-  logic        lane_map_lo_clk;
-  logic        lane_map_hi_clk;
   logic        active_map_clk;
   logic        apply_busy;
   logic        apply_now;
@@ -103,32 +101,20 @@ module frm_apb_regs
   assign lane_map_lo_write = write_access && apb_paddr == ADDR_LANE_MAP_LO;
   assign lane_map_hi_write = write_access && apb_paddr == ADDR_LANE_MAP_HI;
 
-  frm_clock_gate u_lane_map_lo_gate (
-    .clk         (clk_apb),
-    .enable      (lane_map_lo_write || apb_rst),
-    .test_enable (test_enable),
-    .gated_clk   (lane_map_lo_clk)
-  );
-
-  frm_clock_gate u_lane_map_hi_gate (
-    .clk         (clk_apb),
-    .enable      (lane_map_hi_write || apb_rst),
-    .test_enable (test_enable),
-    .gated_clk   (lane_map_hi_clk)
-  );
-
-  always_ff @(posedge lane_map_lo_clk) begin
+  // The bus registers are clocked ungated. Behind a clock gate, a zero-delay
+  // simulation can take the next transfer's apb_pwdata at the completing edge.
+  always_ff @(posedge clk_apb) begin
     if (apb_rst) begin
       lane_map_lo_q <= LANE_MAP_DEFAULT[31:0];
-    end else begin
+    end else if (lane_map_lo_write) begin
       lane_map_lo_q <= (apb_pwdata & byte_mask) | (lane_map_lo_q & ~byte_mask);
     end
   end
 
-  always_ff @(posedge lane_map_hi_clk) begin
+  always_ff @(posedge clk_apb) begin
     if (apb_rst) begin
       lane_map_hi_q <= LANE_MAP_DEFAULT[63:32];
-    end else begin
+    end else if (lane_map_hi_write) begin
       lane_map_hi_q <= (apb_pwdata & byte_mask) | (lane_map_hi_q & ~byte_mask);
     end
   end
@@ -349,9 +335,11 @@ module frm_apb_regs
   assign table_start   = table_access && !table_wait_q && !table_end_q && !core_in_reset && table_idle;
   assign table_request = {apb_pwrite, table_slice_q, apb_paddr[10:3], apb_paddr[2], apb_pwdata, apb_pstrb};
 
+  // The request word is taken straight from the bus, so it stays ungated.
   frm_cdc_handshake #(
     .REQ_WIDTH (TABLE_REQ_BITS),
-    .RSP_WIDTH (32)
+    .RSP_WIDTH (32),
+    .GATE_MIN  (TABLE_REQ_BITS + 1)
   ) u_table_link (
     .src_clk      (clk_apb),
     .src_rst      (apb_rst),
