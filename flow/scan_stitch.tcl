@@ -167,9 +167,34 @@ foreach members $chains {
         set net [[$inst findITerm QN] getNet]
         set previous $inst
     }
+    # The port keeps the buffer that synthesis gave it: the chain's end takes
+    # over that buffer's input, and the tie that fed it goes.
     set port [$block findBTerm "scan_out\[$chain\]"]
-    $port disconnect
-    $port connect $net
+    set port_net [$port getNet]
+    set port_buffer ""
+    if {$port_net ne "NULL"} {
+        foreach iterm [$port_net getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set port_buffer [$iterm getInst]
+            }
+        }
+    }
+    if {$port_buffer eq ""} {
+        $port disconnect
+        $port connect $net
+    } else {
+        set buffer_input [$port_buffer findITerm A]
+        set tie_net [$buffer_input getNet]
+        $buffer_input disconnect
+        $buffer_input connect $net
+        if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+            set tie [[lindex [$tie_net getITerms] 0] getInst]
+            if {[string match TIE* [[$tie getMaster] getName]]} {
+                odb::dbInst_destroy $tie
+            }
+            odb::dbNet_destroy $tie_net
+        }
+    }
     puts [format "chain %d: %5d flops, %d lockup latches, %s to %s" $chain [llength $members] $changes \
         [[lindex $members 0] getName] [[lindex $members end] getName]]
     incr chain
