@@ -102,7 +102,7 @@ Logical lane L carries only slice ``L div 4``. It receives an increment every fo
 
 A logical lane is a stream of 32-bit lane words. An increment becomes four lane words, its bytes 0-3, 4-7, 8-11 and 12-15 in that order, with the first byte in bits 31 to 24. Increments follow in the order of the words that carried them.
 
-Physical lane p is ``tx_data[32p+31:32p]``, and carries logical lane ``ACTIVE_MAP[4p+3:4p]``. Every lane sends one lane word in every clk_tx cycle. All 16 logical lanes move together: in a clk_tx cycle every physical lane sends the lane word of the same index in its logical lane's stream, counted from the last restart of the buffer, or every lane sends zero.
+Physical lane p is ``tx_data[32p+31:32p]``, and carries logical lane ``ACTIVE_MAP[4p+3:4p]``. Every lane sends one lane word in every clk_tx cycle. All 16 logical lanes move together: in a clk_tx cycle every physical lane sends the lane word of the same index in its logical lane's stream, or every lane sends zero.
 
 The lanes send zeros after reset until the emptiest lane group holds 32 entries (lane words), and then send in every cycle. If a group runs empty while sending, every lane sends zeros from that cycle on, UNDERFLOW_COUNT is incremented, STATUS.underflow is set, and sending resumes when the emptiest group holds 32 entries again. No lane word is lost or repeated by an underflow.
 
@@ -182,7 +182,7 @@ rst_core_n alone
    map_ready falls at once. The frame counter, the overhead and BIP-8 state, the staging and the write pointers clear, SOF_ERROR_COUNT and FRAME_COUNT return to 0, and the core copy of CONTROL returns to its default until the register file sends it again. The read pointer clears and the lanes send zeros, after at most 8 lane words that were already on their way. A core reset that finds fewer than 4 entries in a group can also count one underflow. After the core leaves reset and the exchange with clk_tx has ended, map_ready rises, the counter waits for the next map_sof, and the lanes start again at 32 entries.
 
 rst_tx_n alone
-   The read side, the lane outputs and the tx copy of the lane map clear, and UNDERFLOW_COUNT returns to 0. The core holds map_ready low and clears the write pointers and the staging. Words that were in the buffer or the pipeline are lost. After the exchange the core takes words again at the word of the frame where it stopped, the lane map in force is sent again, and the lanes start at 32 entries.
+   The read side, the lane outputs and the tx copy of the lane map clear, and UNDERFLOW_COUNT returns to 0. The core holds map_ready low and clears the write pointers and the staging. Words that were in the buffer or the pipeline are lost. After the exchange the core takes words again at the word of the frame where it stopped, and writes the buffer again from the first word whose index in the frame is a multiple of 4, so up to 3 more words are lost. From that word on every phase group has received the same number of increments, so the lanes restart together. The lane map in force is sent again, and the lanes start at 32 entries.
 
 rst_apb_n alone
    Every register returns to its reset value, and CONTROL and the active lane map are sent to clk_core and clk_tx, so that what is read back is what is in force. The table contents keep their values. Traffic continues, with the defaults in force once they arrive.

@@ -14,6 +14,7 @@ module frm_frame_counter
   output logic                 stage1_row_start,     // word 0 of any row
   output logic                 stage1_frame_end,     // word 955
   output logic [1:0]           stage1_lane_phase,    // (word + MFAS) mod 4
+  output logic                 stage1_lane_start,    // word mod 4 is 0
   output logic [7:0]           stage1_mfas,
   output logic                 prefetch,
   output logic [7:0]           prefetch_entry,
@@ -80,6 +81,7 @@ module frm_frame_counter
       stage1_row_start   <= 1'b0;
       stage1_frame_end   <= 1'b0;
       stage1_lane_phase  <= '0;
+      stage1_lane_start  <= 1'b0;
       stage1_mfas        <= '0;
     end else begin
       stage1_valid       <= counted;
@@ -87,6 +89,7 @@ module frm_frame_counter
       stage1_row_start   <= row_start;
       stage1_frame_end   <= frame_end;
       stage1_lane_phase  <= lane_phase;
+      stage1_lane_start  <= (lane_phase == mfas[1:0]);
       stage1_mfas        <= mfas;
     end
   end

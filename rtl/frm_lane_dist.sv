@@ -9,6 +9,7 @@ module frm_lane_dist
   input  logic                  run,                // buffer write side running
   input  logic                  stage2_valid,
   input  logic [1:0]            stage2_lane_phase,
+  input  logic                  stage2_lane_start,  // word mod 4 is 0
   input  logic [WORD_BITS-1:0]  stage3_data,
   output logic [GROUPS-1:0][LANE_STAGE_DEPTH-1:0][WORD_BITS-1:0] staging,
   output logic [GROUPS-1:0]     drain_valid,
@@ -21,13 +22,28 @@ module frm_lane_dist
   logic [GROUPS-1:0][LANE_STAGE_DEPTH-1:0] gated_clk;
   logic [GROUPS-1:0]                       fill_slot;
 
+  // RESTART POINT
+  // After the write side restarts, words are dropped up to the next word
+  // whose index is a multiple of 4. From there every group has received the
+  // same number of increments in this frame, so all lanes restart from the
+  // same lane-word index and still move together.
+  logic joined;
+
+  always_ff @(posedge clk) begin
+    if (rst || !run) begin
+      joined <= 1'b0;
+    end else if (stage2_valid && stage2_lane_start) begin
+      joined <= 1'b1;
+    end
+  end
+
   // LOAD SELECT
   // The phase is decoded a cycle ahead into a registered enable per slot,
   // and each enable drives the clock gate of its 512 staging flops.
   for (genvar g = 0; g < GROUPS; g++) begin : g_select
     logic arriving;
 
-    assign arriving = stage2_valid && (stage2_lane_phase == 2'(g));
+    assign arriving = stage2_valid && (stage2_lane_phase == 2'(g)) && (joined || stage2_lane_start);
 
     for (genvar i = 0; i < LANE_STAGE_DEPTH; i++) begin : g_slot
       always_ff @(posedge clk) begin

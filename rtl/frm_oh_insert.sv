@@ -9,13 +9,15 @@ module frm_oh_insert
   input  logic                  stage1_valid,
   input  logic                  stage1_frame_start,
   input  logic [1:0]            stage1_lane_phase,
+  input  logic                  stage1_lane_start,
   input  logic [7:0]            stage1_mfas,
   input  logic [255:0]          entries,            // slice s at [255-64s -: 64]
   input  logic                  oh_enable,
   input  logic [8*SLICES-1:0]   bip,
   output logic [WORD_BITS-1:0]  stage2_data,
   output logic                  stage2_valid,
-  output logic [1:0]            stage2_lane_phase
+  output logic [1:0]            stage2_lane_phase,
+  output logic                  stage2_lane_start
 );
 
   logic [WORD_BITS-1:0] inserted;
@@ -48,9 +50,11 @@ module frm_oh_insert
     if (rst) begin
       stage2_valid      <= 1'b0;
       stage2_lane_phase <= '0;
+      stage2_lane_start <= 1'b0;
     end else begin
       stage2_valid      <= stage1_valid;
       stage2_lane_phase <= stage1_lane_phase;
+      stage2_lane_start <= stage1_lane_start;
     end
   end
 

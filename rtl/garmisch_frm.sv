@@ -181,6 +181,7 @@ module garmisch_frm
   logic                 stage1_row_start;
   logic                 stage1_frame_end;
   logic [1:0]           stage1_lane_phase;
+  logic                 stage1_lane_start;
   logic [7:0]           stage1_mfas;
 
   frm_frame_counter u_frame_counter (
@@ -195,6 +196,7 @@ module garmisch_frm
     .stage1_row_start   (stage1_row_start),
     .stage1_frame_end   (stage1_frame_end),
     .stage1_lane_phase  (stage1_lane_phase),
+    .stage1_lane_start  (stage1_lane_start),
     .stage1_mfas        (stage1_mfas),
     .prefetch           (prefetch),
     .prefetch_entry     (prefetch_entry),
@@ -218,6 +220,7 @@ module garmisch_frm
   logic [WORD_BITS-1:0] stage2_data;
   logic                 stage2_valid;
   logic [1:0]           stage2_lane_phase;
+  logic                 stage2_lane_start;
 
   frm_oh_insert u_oh_insert (
     .clk                (clk_core),
@@ -226,13 +229,15 @@ module garmisch_frm
     .stage1_valid       (stage1_valid),
     .stage1_frame_start (stage1_frame_start),
     .stage1_lane_phase  (stage1_lane_phase),
+    .stage1_lane_start  (stage1_lane_start),
     .stage1_mfas        (stage1_mfas),
     .entries            (oh_entries),
     .oh_enable          (core_oh_enable),
     .bip                (bip),
     .stage2_data        (stage2_data),
     .stage2_valid       (stage2_valid),
-    .stage2_lane_phase  (stage2_lane_phase)
+    .stage2_lane_phase  (stage2_lane_phase),
+    .stage2_lane_start  (stage2_lane_start)
   );
 
   logic [WORD_BITS-1:0] stage3_data;
@@ -263,6 +268,7 @@ module garmisch_frm
     .run               (buffer_run),
     .stage2_valid      (stage2_valid),
     .stage2_lane_phase (stage2_lane_phase),
+    .stage2_lane_start (stage2_lane_start),
     .stage3_data       (stage3_data),
     .staging           (staging),
     .drain_valid       (drain_valid),

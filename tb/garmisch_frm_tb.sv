@@ -1,0 +1,2096 @@
+`timescale 1ns/1ps
+
+module garmisch_frm_tb;
+
+  import frm_pkg::*;
+
+  localparam int VECTOR_FRAMES   = 6;
+  localparam int VECTOR_BEFORE   = 16;
+  localparam int VECTOR_WINDOW   = 64;
+  localparam int VECTOR_ENTRIES  = 8;
+  localparam real STATUS_AGE_NS  = 200.0;   // copy age of 16 clk_apb cycles, and the read
+  localparam real RESEND_NS      = 400.0;   // far-side copy sent again after a reset
+  localparam real CONTROL_NS     = 200.0;   // CONTROL copy reaching clk_core
+  localparam real NEVER          = 1.0e12;
+
+  localparam int SOURCE_OFF  = 0;
+  localparam int SOURCE_FULL = 1;
+  localparam int SOURCE_GAPS = 2;
+
+  localparam int HISTORY_FRAME_COUNT = 0;
+  localparam int HISTORY_SOF_ERRORS  = 1;
+  localparam int HISTORY_UNDERFLOWS  = 2;
+  localparam int HISTORY_ALIGNED     = 3;
+  localparam int HISTORY_CORE_RESET  = 4;
+  localparam int HISTORY_TX_RESET    = 5;
+
+  // RUN SETTINGS
+  string test_name;
+  real   core_period = 1.0;
+  real   tx_period   = 1.215;
+  real   pt_period   = 1.0;
+  real   apb_period  = 10.0;
+  real   watchdog_ns = 40000.0;
+  int    error_count = 0;
+  bit    resets_started = 1'b0;
+
+  // PORTS
+  logic         clk_core = 1'b0;
+  logic         clk_tx   = 1'b0;
+  logic         clk_pt   = 1'b0;
+  logic         clk_apb  = 1'b0;
+  logic         rst_core_n = 1'b0;
+  logic         rst_tx_n   = 1'b0;
+  logic         rst_apb_n  = 1'b0;
+
+  logic [511:0] map_data  = '0;
+  logic         map_valid = 1'b0;
+  logic         map_sof   = 1'b0;
+  wire          map_ready;
+
+  logic         apb_psel    = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite  = 1'b0;
+  logic [11:0]  apb_paddr   = '0;
+  logic [31:0]  apb_pwdata  = '0;
+  logic [3:0]   apb_pstrb   = '0;
+  logic [2:0]   apb_pprot   = '0;
+  wire  [31:0]  apb_prdata;
+  wire          apb_pready;
+  wire          apb_pslverr;
+
+  wire  [511:0] tx_data;
+  logic [519:0] pt_in_data = '0;
+  wire  [519:0] pt_out_data;
+
+  logic         test_mode = 1'b0;
+  logic         scan_en   = 1'b0;
+  logic [7:0]   scan_in   = '0;
+  wire  [7:0]   scan_out;
+
+  garmisch_frm dut (
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .map_data    (map_data),
+    .map_valid   (map_valid),
+    .map_sof     (map_sof),
+    .map_ready   (map_ready),
+    .clk_apb     (clk_apb),
+    .rst_apb_n   (rst_apb_n),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_pstrb   (apb_pstrb),
+    .apb_pprot   (apb_pprot),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .clk_tx      (clk_tx),
+    .rst_tx_n    (rst_tx_n),
+    .tx_data     (tx_data),
+    .clk_pt      (clk_pt),
+    .pt_in_data  (pt_in_data),
+    .pt_out_data (pt_out_data),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // CLOCKS
+  // Halves are rounded to whole picoseconds so that 1.215 ns stays 1.215 ns.
+  function automatic real high_time(input real period);
+    return real'(int'(period * 1000.0) / 2) / 1000.0;
+  endfunction
+
+  initial begin
+    #0.25;
+    forever begin
+      clk_core = 1'b1;
+      #(high_time(core_period));
+      clk_core = 1'b0;
+      #(core_period - high_time(core_period));
+    end
+  end
+
+  initial begin
+    #0.61;
+    forever begin
+      clk_tx = 1'b1;
+      #(high_time(tx_period));
+      clk_tx = 1'b0;
+      #(tx_period - high_time(tx_period));
+    end
+  end
+
+  initial begin
+    #0.17;
+    forever begin
+      clk_pt = 1'b1;
+      #(high_time(pt_period));
+      clk_pt = 1'b0;
+      #(pt_period - high_time(pt_period));
+    end
+  end
+
+  initial begin
+    #2.3;
+    forever begin
+      clk_apb = 1'b1;
+      #(high_time(apb_period));
+      clk_apb = 1'b0;
+      #(apb_period - high_time(apb_period));
+    end
+  end
+
+  // ERRORS AND END OF RUN
+  task automatic finish_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in run %s", error_count, test_name);
+    $finish;
+  endtask
+
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count <= 40)
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  initial begin
+    #1;
+    forever begin
+      #1000;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, $realtime));
+        finish_run();
+      end
+      if (error_count > 40)
+        finish_run();
+    end
+  end
+
+  // KEYSTREAM
+  logic [127:0] keystream [FRAME_WORDS];
+
+  function automatic void build_keystream();
+    logic [15:0]  history = 16'hFFFF;   // history[i] is k[n-1-i]
+    logic [127:0] word;
+    int           n = 0;
+    for (int k = 0; k < FRAME_WORDS; k++) begin
+      word = '0;
+      for (int j = 0; j < 16; j++) begin
+        logic [7:0] value = 8'h00;
+        if (16 * k + j >= 6) begin
+          for (int b = 0; b < 8; b++) begin
+            logic next_bit;
+            next_bit = (n < 16) ? 1'b1 : (history[0] ^ history[2] ^ history[11] ^ history[15]);
+            history = {history[14:0], next_bit};
+            value = {value[6:0], next_bit};
+            n++;
+          end
+        end
+        word[127 - 8 * j -: 8] = value;
+      end
+      keystream[k] = word;
+    end
+  endfunction
+
+  // SOURCE PRNG
+  function automatic logic [31:0] xorshift(input logic [31:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function automatic logic [511:0] random_word();
+    logic [511:0] word;
+    for (int i = 0; i < 16; i++)
+      word = {word[479:0], $urandom()};
+    return word;
+  endfunction
+
+  // HISTORIES
+  // Status and counts are copies that may be up to STATUS_AGE_NS old, so a read is checked
+  // against every value that the bench saw in force during that time.
+  typedef struct {
+    int  kind;
+    real time_ns;
+    int  value;
+  } history_t;
+
+  history_t histories [$];
+
+  function automatic void note(input int kind, input int value);
+    history_t entry;
+    entry.kind = kind;
+    entry.time_ns = $realtime;
+    entry.value = value;
+    histories.push_back(entry);
+  endfunction
+
+  function automatic bit held(input int kind, input real from_ns, input real to_ns, input int value);
+    int  earlier = 0;
+    bit  found = 0;
+    foreach (histories[i]) begin
+      if (histories[i].kind != kind)
+        continue;
+      if (histories[i].time_ns <= from_ns)
+        earlier = histories[i].value;
+      else if (histories[i].time_ns <= to_ns && histories[i].value == value)
+        found = 1;
+    end
+    return found || earlier == value;
+  endfunction
+
+  // REGISTER SHADOWS
+  logic [31:0] shadow_control;
+  logic [31:0] shadow_map_lo;
+  logic [31:0] shadow_map_hi;
+  logic [63:0] shadow_active;
+  logic [1:0]  shadow_table_slice;
+
+  // oh_enable changes, each a window in which either value may be in force
+  typedef struct {
+    real t_start;
+    real t_end;
+    bit  value_before;
+    bit  value_after;
+    bit  may_be_zero;
+  } control_change_t;
+
+  control_change_t control_changes [$];
+
+  function automatic void control_change(input real t_start, input real t_end, input bit old_value, input bit new_value, input bit may_be_zero);
+    control_change_t change;
+    change.t_start = t_start;
+    change.t_end = t_end;
+    change.value_before = old_value;
+    change.value_after = new_value;
+    change.may_be_zero = may_be_zero;
+    control_changes.push_back(change);
+  endfunction
+
+  function automatic logic [1:0] oh_enable_possible(input real from_ns, input real to_ns);
+    logic [1:0] possible = 2'b00;
+    bit         value = 1'b0;
+    foreach (control_changes[i]) begin
+      if (control_changes[i].t_end < from_ns) begin
+        value = control_changes[i].value_after;
+      end else if (control_changes[i].t_start <= to_ns) begin
+        possible[control_changes[i].value_before] = 1'b1;
+        possible[control_changes[i].value_after] = 1'b1;
+        if (control_changes[i].may_be_zero)
+          possible[0] = 1'b1;
+        value = control_changes[i].value_after;
+      end
+    end
+    possible[value] = 1'b1;
+    return possible;
+  endfunction
+
+  // lane maps in the order they may come into force at the lanes
+  logic [63:0] map_list     [$];
+  real         map_from     [$];
+  real         map_deadline [$];
+  int          map_position = 0;
+
+  function automatic void map_expect(input logic [63:0] lane_map, input real from_ns, input real deadline_ns);
+    map_list.push_back(lane_map);
+    map_from.push_back(from_ns);
+    map_deadline.push_back(deadline_ns);
+  endfunction
+
+  // host table writes, kept to decide which frames may see them
+  typedef struct {
+    int          slice;
+    int          entry;
+    logic [63:0] data;
+    logic [63:0] mask;
+    real         t_start;
+    real         t_end;
+    bit          maybe;
+  } table_write_t;
+
+  table_write_t table_writes [$];
+
+  // MAPPER SOURCE
+  int          source_mode = SOURCE_OFF;
+  logic [31:0] source_state = 32'h1;
+  logic [511:0] source_word = '0;
+  int          source_position = 0;
+  int          source_sof_at = -1;        // map_sof on this word position, once
+  bit          source_skip_sof = 1'b0;     // next word 0 without map_sof
+  bit          source_restart = 1'b0;      // start a new frame at the next word
+  bit          offered_real = 1'b0;
+
+  function automatic void source_next();
+    for (int i = 0; i < 16; i++) begin
+      source_state = xorshift(source_state);
+      source_word = {source_word[479:0], source_state};
+    end
+  endfunction
+
+  function automatic logic source_sof();
+    if (source_position == source_sof_at)
+      return 1'b1;
+    if (source_position == 0 && source_skip_sof)
+      return 1'b0;
+    return source_position == 0;
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (source_restart) begin
+      source_position = 0;
+      source_restart = 1'b0;
+    end
+    if (source_mode == SOURCE_OFF || (source_mode == SOURCE_GAPS && $urandom_range(7) == 0)) begin
+      map_valid    <= 1'b0;
+      map_data     <= random_word();
+      map_sof      <= 1'($urandom());
+      offered_real <= 1'b0;
+    end else if (map_ready) begin
+      map_valid    <= 1'b1;
+      map_data     <= source_word;
+      map_sof      <= source_sof();
+      offered_real <= 1'b1;
+    end else begin
+      // a word that must not be taken
+      map_valid    <= 1'b1;
+      map_data     <= random_word();
+      map_sof      <= 1'($urandom());
+      offered_real <= 1'b0;
+    end
+  end
+
+  // FRAMER MODEL
+  bit          model_aligned = 1'b0;
+  int          model_sequence = 0;
+  int          model_position = 0;
+  int          model_frame = 0;
+  int          sof_error_total = 0;
+  int          frames_started = 0;
+  logic [7:0]  bip_running [SLICES];
+  logic [7:0]  bip_frames [int];         // frame * 4 + slice
+  logic [15:0] tail_bytes [int];         // columns 15 and 16 of the overhead word
+  logic [7:0]  bip_inserted [int];
+  real         prefetch_time [int];      // frame -> when its table entry was read
+  real         word0_time [int];
+  int          candidate_mask [int];     // overhead candidates still open, frame * 4 + slice
+
+  logic [31:0] lane_words [LANES][$];
+  int          lane_tags  [LANES][$];    // -1, or frame * 16 + slice * 4 + part of an overhead increment
+  int          lane_front [LANES];
+
+  function automatic void model_realign();
+    model_aligned = 1'b1;
+    model_sequence++;
+    model_position = 0;
+    model_frame = 0;
+    for (int s = 0; s < SLICES; s++)
+      bip_running[s] = 8'h00;
+    bip_frames.delete();
+    tail_bytes.delete();
+    bip_inserted.delete();
+    prefetch_time.delete();
+    word0_time.delete();
+    candidate_mask.delete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_words[lane].delete();
+      lane_tags[lane].delete();
+      lane_front[lane] = 0;
+    end
+    note(HISTORY_ALIGNED, 1);
+  endfunction
+
+  function automatic void model_take(input logic [511:0] word, input logic sof);
+    int k, frame, row, column_word;
+    if (!model_aligned) begin
+      if (!sof)
+        return;
+      model_realign();
+      prefetch_time[0] = $realtime;
+    end
+
+    if (sof != (model_position == 0)) begin
+      sof_error_total++;
+      note(HISTORY_SOF_ERRORS, sof_error_total > 65535 ? 65535 : sof_error_total);
+    end
+
+    k = model_position;
+    frame = model_frame;
+    row = k / ROW_WORDS;
+    column_word = k % ROW_WORDS;
+    if (k == 0) begin
+      word0_time[frame] = $realtime;
+      frames_started++;
+      note(HISTORY_FRAME_COUNT, frames_started);
+    end
+    if (k == PREFETCH_WORD)
+      prefetch_time[frame + 1] = $realtime;
+
+    for (int s = 0; s < SLICES; s++) begin
+      logic [127:0] slice_data = word[511 - 128 * s -: 128];
+      logic [127:0] sent;
+      int           lane = 4 * s + (k + frame) % 4;
+      int           key = frame * 4 + s;
+
+      // BIP-8 over columns 15 to 3824
+      if (column_word == 0) begin
+        bip_running[s] ^= slice_data[15:8] ^ slice_data[7:0];
+      end else begin
+        for (int j = 0; j < 16; j++)
+          bip_running[s] ^= slice_data[8 * j +: 8];
+      end
+
+      if (k == 0) begin
+        tail_bytes[key] = slice_data[15:0];
+        bip_inserted[key] = (frame >= 2) ? bip_frames[key - 8] : 8'h00;
+        for (int part = 0; part < 4; part++) begin
+          lane_words[lane].push_back(32'h0);
+          lane_tags[lane].push_back(frame * 16 + s * 4 + part);
+        end
+      end else begin
+        sent = slice_data ^ keystream[k];
+        for (int part = 0; part < 4; part++) begin
+          lane_words[lane].push_back(sent[127 - 32 * part -: 32]);
+          lane_tags[lane].push_back(-1);
+        end
+      end
+    end
+
+    model_position++;
+    if (model_position == FRAME_WORDS) begin
+      for (int s = 0; s < SLICES; s++) begin
+        bip_frames[frame * 4 + s] = bip_running[s];
+        bip_running[s] = 8'h00;
+      end
+      model_position = 0;
+      model_frame++;
+    end
+  endfunction
+
+  // OVERHEAD CANDIDATES
+  // A frame's table bytes are not fixed where a host write or an oh_enable change meets the
+  // prefetch, so every value that the specification allows is kept until the lanes decide.
+  logic [63:0] candidates [$];
+  bit          unwritten_reported = 1'b0;
+
+  function automatic void table_values(input int slice, input int entry, input real prefetch_ns);
+    logic [63:0] values [$];
+    logic [63:0] masks  [$];
+    int          count;
+    values.push_back(64'h0);
+    masks.push_back(64'h0);
+    foreach (table_writes[i]) begin
+      if (table_writes[i].slice != slice || table_writes[i].entry != entry)
+        continue;
+      if (table_writes[i].t_start > prefetch_ns)
+        continue;
+      count = values.size();
+      for (int c = 0; c < count; c++) begin
+        logic [63:0] value = (values[c] & ~table_writes[i].mask) | (table_writes[i].data & table_writes[i].mask);
+        logic [63:0] mask = masks[c] | table_writes[i].mask;
+        if (!table_writes[i].maybe && table_writes[i].t_end < prefetch_ns) begin
+          values[c] = value;
+          masks[c] = mask;
+        end else begin
+          values.push_back(value);
+          masks.push_back(mask);
+        end
+      end
+    end
+    candidates.delete();
+    foreach (values[c]) begin
+      if (masks[c] != '1) begin
+        if (!unwritten_reported)
+          fail($sformatf("bench: frame needs table entry %0d of slice %0d, which was never written", entry, slice));
+        unwritten_reported = 1'b1;
+      end
+      candidates.push_back(values[c]);
+    end
+  endfunction
+
+  function automatic void overhead_candidates(input int frame, input int slice);
+    logic [1:0]  oh_possible;
+    logic [63:0] entries [$];
+    real         prefetch_ns = prefetch_time.exists(frame) ? prefetch_time[frame] : 0.0;
+    real         word0_ns = word0_time[frame];
+    oh_possible = oh_enable_possible(prefetch_ns, word0_ns + 20.0);
+    if (oh_possible[1]) begin
+      table_values(slice, frame % 256, prefetch_ns);
+      entries = candidates;
+    end
+    candidates.delete();
+    if (oh_possible[0])
+      candidates.push_back(64'h0);
+    foreach (entries[i])
+      candidates.push_back(entries[i]);
+  endfunction
+
+  function automatic logic [31:0] overhead_word(input int frame, input int slice, input int part, input logic [63:0] table_value);
+    logic [127:0] increment;
+    int           key = frame * 4 + slice;
+    logic [7:0]   mfas = 8'(frame % 256);
+    increment = {8'hF6, 8'hF6, 8'hF6, 8'h28, 8'h28, 8'(4 * slice + frame % 4),
+                 mfas ^ table_value[63:56], table_value[55:48], bip_inserted[key] ^ table_value[47:40],
+                 table_value[39:0], tail_bytes[key]};
+    increment ^= keystream[0];
+    return increment[127 - 32 * part -: 32];
+  endfunction
+
+  // open candidates that give this word, one bit each
+  function automatic int overhead_matches(input int tag, input logic [31:0] seen);
+    int frame = tag / 16;
+    int slice = (tag / 4) % 4;
+    int part = tag % 4;
+    int key = frame * 4 + slice;
+    int open = candidate_mask.exists(key) ? candidate_mask[key] : -1;
+    int found = 0;
+    overhead_candidates(frame, slice);
+    foreach (candidates[c])
+      if (c < 31 && open[c] && overhead_word(frame, slice, part, candidates[c]) == seen)
+        found[c] = 1'b1;
+    return found;
+  endfunction
+
+  function automatic bit lane_word_ok(input int lane, input int index, input logic [31:0] seen);
+    int place = index - lane_front[lane];
+    if (place < 0 || place >= lane_words[lane].size())
+      return 1'b0;
+    if (lane_tags[lane][place] < 0)
+      return lane_words[lane][place] == seen;
+    return overhead_matches(lane_tags[lane][place], seen) != 0;
+  endfunction
+
+  function automatic logic [31:0] lane_word_expected(input int lane, input int index);
+    int place = index - lane_front[lane];
+    if (place < 0 || place >= lane_words[lane].size())
+      return 32'hDEAD_0000;
+    if (lane_tags[lane][place] < 0)
+      return lane_words[lane][place];
+    overhead_candidates(lane_tags[lane][place] / 16, (lane_tags[lane][place] / 4) % 4);
+    return overhead_word(lane_tags[lane][place] / 16, (lane_tags[lane][place] / 4) % 4, lane_tags[lane][place] % 4, candidates[0]);
+  endfunction
+
+  // LANE CHECKER
+  bit          lanes_sending = 1'b0;
+  int          sent_sequence = 0;
+  int          next_index = 0;
+  bit          core_reset_pending = 1'b0;
+  bit          tx_reset_pending = 1'b0;
+  int          tx_limit_state = 0;
+  int          tx_restart_limit = 0;
+  int          underflows_seen = 0;
+  int          words_checked = 0;
+  int          restarts = 0;
+  bit          late_start_reported = 1'b0;
+  bit          vectors_on = 1'b0;
+  int          vector_words_checked = 0;
+  logic [31:0] vector_lanes [VECTOR_FRAMES * LANES * VECTOR_WINDOW];
+  logic [63:0] vector_setting [4 + SLICES * VECTOR_ENTRIES];
+  logic [511:0] vector_inputs [32];
+
+  function automatic int pushed_most();
+    int most = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_front[lane] + lane_words[lane].size() > most)
+        most = lane_front[lane] + lane_words[lane].size();
+    return most;
+  endfunction
+
+  function automatic int pushed_least();
+    int least = lane_front[0] + lane_words[0].size();
+    for (int lane = 1; lane < LANES; lane++)
+      if (lane_front[lane] + lane_words[lane].size() < least)
+        least = lane_front[lane] + lane_words[lane].size();
+    return least;
+  endfunction
+
+  function automatic bit cycle_matches(input logic [511:0] data, input logic [63:0] lane_map, input int index);
+    for (int p = 0; p < LANES; p++)
+      if (!lane_word_ok(int'(lane_map[4 * p +: 4]), index, data[32 * p +: 32]))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // the map in force for this cycle, or -1
+  function automatic int map_for_cycle(input logic [511:0] data, input int index);
+    while (map_position + 1 < map_list.size() && map_deadline[map_position + 1] <= $realtime)
+      map_position++;
+    for (int j = map_position; j < map_list.size(); j++) begin
+      if (map_from[j] > $realtime)
+        break;
+      if (cycle_matches(data, map_list[j], index))
+        return j;
+    end
+    return -1;
+  endfunction
+
+  function automatic void commit_cycle(input logic [511:0] data, input logic [63:0] lane_map, input int index);
+    for (int p = 0; p < LANES; p++) begin
+      int lane = int'(lane_map[4 * p +: 4]);
+      int place = index - lane_front[lane];
+      int tag = lane_tags[lane][place];
+      if (tag >= 0) begin
+        int key = (tag / 16) * 4 + (tag / 4) % 4;
+        candidate_mask[key] = overhead_matches(tag, data[32 * p +: 32]);
+      end
+    end
+
+    // model vectors
+    if (vectors_on && sent_sequence == 1) begin
+      for (int window = 0; window < VECTOR_FRAMES; window++) begin
+        int start = FRAME_WORDS * window - VECTOR_BEFORE;
+        if (start < 0)
+          start = 0;
+        if (index >= start && index < start + VECTOR_WINDOW) begin
+          for (int p = 0; p < LANES; p++) begin
+            int lane = int'(lane_map[4 * p +: 4]);
+            logic [31:0] wanted = vector_lanes[(window * LANES + lane) * VECTOR_WINDOW + index - start];
+            if (data[32 * p +: 32] != wanted)
+              fail($sformatf("lane %0d (logical %0d) word %0d is %08x, the model gives %08x", p, lane, index, data[32 * p +: 32], wanted));
+            vector_words_checked++;
+          end
+        end
+      end
+    end
+
+    // drop what has been sent
+    for (int lane = 0; lane < LANES; lane++) begin
+      while (lane_front[lane] <= index && lane_words[lane].size() > 0) begin
+        void'(lane_words[lane].pop_front());
+        void'(lane_tags[lane].pop_front());
+        lane_front[lane]++;
+      end
+    end
+    words_checked += LANES;
+  endfunction
+
+  // place of a stray word, to tell a wrong lane from a wrong index
+  function automatic string where_is(input logic [31:0] value);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int place = 0; place < lane_words[lane].size(); place++)
+        if (lane_tags[lane][place] < 0 && lane_words[lane][place] == value)
+          return $sformatf(" (logical %0d word %0d)", lane, lane_front[lane] + place);
+    return "";
+  endfunction
+
+  function automatic void report_mismatch(input logic [511:0] data, input int index, input string context_text);
+    logic [63:0] lane_map = map_list[map_position];
+    string       text = "";
+    int          shown = 0;
+    for (int p = 0; p < LANES && shown < 3; p++) begin
+      int lane = int'(lane_map[4 * p +: 4]);
+      if (!lane_word_ok(lane, index, data[32 * p +: 32])) begin
+        text = {text, $sformatf(" lane %0d (logical %0d) sent %08x, expected %08x%s;", p, lane, data[32 * p +: 32],
+                                lane_word_expected(lane, index), where_is(data[32 * p +: 32]))};
+        shown++;
+      end
+    end
+    fail($sformatf("%s at lane word %0d:%s", context_text, index, text));
+  endfunction
+
+  function automatic void check_lanes(input logic [511:0] data);
+    int index;
+    int map_index;
+
+    if (data == '0) begin
+      if (lanes_sending) begin
+        lanes_sending = 1'b0;
+        late_start_reported = 1'b0;
+        if (!core_reset_pending && !tx_reset_pending) begin
+          underflows_seen++;
+          note(HISTORY_UNDERFLOWS, underflows_seen);
+        end
+      end
+
+      // idle with far more than the start threshold written
+      if (model_aligned && rst_core_n && rst_tx_n && !core_reset_pending && !tx_reset_pending
+          && (sent_sequence == model_sequence || sent_sequence == 0) && !late_start_reported
+          && pushed_least() - next_index >= START_THRESHOLD + 48) begin
+        fail($sformatf("the lanes stay idle with about %0d lane words in every lane", pushed_least() - next_index));
+        late_start_reported = 1'b1;
+      end
+      return;
+    end
+
+    if (!model_aligned && model_sequence == 0) begin
+      fail($sformatf("the lanes send before any frame was taken (lane 0 %08x)", data[31:0]));
+      return;
+    end
+
+    if (!lanes_sending) begin
+      restarts++;
+      if (model_sequence != sent_sequence) begin
+        index = 0;
+      end else if (tx_reset_pending) begin
+        index = -1;
+        for (int candidate = next_index; candidate < pushed_most(); candidate++) begin
+          if (map_for_cycle(data, candidate) >= 0) begin
+            index = candidate;
+            break;
+          end
+        end
+        if (index < 0) begin
+          fail($sformatf("after the lane reset the lanes restart on no word of their sequences at or after %0d", next_index));
+          lanes_sending = 1'b1;
+          next_index = pushed_most();
+          return;
+        end
+        if (tx_limit_state == 3 && index > tx_restart_limit)
+          fail($sformatf("after the lane reset the lanes restart at word %0d, past the first word taken again (%0d)", index, tx_restart_limit));
+      end else begin
+        index = next_index;
+      end
+      if (pushed_least() - index < START_THRESHOLD)
+        fail($sformatf("the lanes start at word %0d with at most %0d lane words in the emptiest lane", index, pushed_least() - index));
+      core_reset_pending = 1'b0;
+      tx_reset_pending = 1'b0;
+      tx_limit_state = 0;
+      lanes_sending = 1'b1;
+      sent_sequence = model_sequence;
+    end else begin
+      index = next_index;
+    end
+
+    map_index = map_for_cycle(data, index);
+    if (map_index < 0) begin
+      report_mismatch(data, index, sent_sequence != model_sequence ? "lanes carry the sequence from before the core reset" : "lane mismatch");
+      next_index = index + 1;
+      return;
+    end
+    map_position = map_index;
+    commit_cycle(data, map_list[map_index], index);
+    next_index = index + 1;
+  endfunction
+
+  // outputs are judged only once the bench has released the resets, since a gate-level
+  // start from random state leaves them unknown until the reset synchronizers have acted
+  always @(negedge clk_tx)
+    if (resets_started)
+      check_lanes(tx_data);
+
+  // PASS-THROUGH
+  logic [519:0] pt_one_back = '0;
+  logic [519:0] pt_two_back = '0;
+  int           pt_edges = 0;
+  int           pt_checked = 0;
+
+  always @(posedge clk_pt) begin
+    logic [519:0] next_value;
+    if (pt_edges >= 2) begin
+      if (pt_out_data !== pt_two_back)
+        fail("pt_out_data is not pt_in_data from two clk_pt edges earlier");
+      pt_checked++;
+    end
+    pt_two_back = pt_one_back;
+    pt_one_back = pt_in_data;
+    pt_edges++;
+    for (int i = 0; i < 17; i++)
+      next_value = {next_value[487:0], $urandom()};
+    pt_in_data <= next_value;
+  end
+
+  // MAPPER PORT MONITOR
+  bit  last_take_ended_frame = 1'b0;
+  bit  ready_seen_high = 1'b0;
+  bit  mark_seen = 1'b0;
+  real mark_time = 0.0;
+  int  mark_fill = 0;
+  int  lows_before_mark = 0;
+  int  boundaries_before_mark = 0;
+  int  frames_after_mark = -1;
+  real measure_start = 0.0;
+  real measure_end = 0.0;
+  int  measure_frames = 48;
+  bit  measure_done = 1'b0;
+  int  words_taken = 0;
+
+  bit  ready_was_high = 1'b0;
+  int  low_cycles = 0;
+
+  always @(posedge clk_core) begin
+    bit taken;
+    int fill;
+    taken = (map_valid === 1'b1) && (map_ready === 1'b1);
+
+    if (resets_started && !rst_core_n && map_ready !== 1'b0)
+      fail("map_ready is high while rst_core_n is low");
+
+    // flow control before the mark
+    if (rst_core_n && model_aligned && map_ready === 1'b1)
+      ready_seen_high = 1'b1;
+    if (rst_core_n && model_aligned && ready_seen_high && map_ready === 1'b0 && !mark_seen) begin
+      if (LANE_STAGE_DEPTH == 1 && last_take_ended_frame) begin
+        lows_before_mark++;
+      end else begin
+        mark_seen = 1'b1;
+        mark_time = $realtime;
+        mark_fill = pushed_most() - next_index;
+      end
+    end
+    if (LANE_STAGE_DEPTH == 1 && last_take_ended_frame && map_ready === 1'b1)
+      fail("map_ready is high in the cycle after word 955 at LANE_STAGE_DEPTH 1");
+
+    // the mark in steady traffic
+    if (rst_core_n && model_aligned && lanes_sending && !core_reset_pending && !tx_reset_pending
+        && !(LANE_STAGE_DEPTH == 1 && last_take_ended_frame)) begin
+      fill = pushed_most() - next_index;
+      if (map_ready === 1'b0 && ready_was_high && fill < HIGH_WATER_MARK - 8)
+        fail($sformatf("map_ready fell with about %0d lane words in the fullest lane", fill));
+      low_cycles = (map_ready === 1'b0) ? low_cycles + 1 : 0;
+      if (low_cycles == 40 && fill < HIGH_WATER_MARK - 40)
+        fail($sformatf("map_ready held low for 40 cycles with about %0d lane words in the fullest lane", fill));
+    end else begin
+      low_cycles = 0;
+    end
+    ready_was_high = map_ready === 1'b1;
+
+    // restart bound after a lane reset
+    if (tx_limit_state == 1 && rst_tx_n && map_ready === 1'b0)
+      tx_limit_state = 2;
+
+    last_take_ended_frame = 1'b0;
+    if (taken) begin
+      if (!offered_real)
+        fail("a word was taken that was offered while map_ready was low");
+      if (tx_limit_state == 2) begin
+        tx_restart_limit = pushed_most() + 4;
+        tx_limit_state = 3;
+      end
+      words_taken++;
+      last_take_ended_frame = model_aligned && model_position == FRAME_WORDS - 1;
+      if (last_take_ended_frame && !mark_seen)
+        boundaries_before_mark++;
+      // the first frame after the mark is left out while the fill settles
+      if (model_aligned && model_position == 0 && mark_seen && !measure_done) begin
+        frames_after_mark++;
+        if (frames_after_mark == 1)
+          measure_start = $realtime;
+        if (frames_after_mark == measure_frames + 1) begin
+          measure_end = $realtime;
+          measure_done = 1'b1;
+        end
+      end
+      model_take(map_data, map_sof);
+      source_position = (source_position + 1) % FRAME_WORDS;
+      if (source_position - 1 == source_sof_at)
+        source_sof_at = -1;
+      if (source_position == 1 && source_skip_sof)
+        source_skip_sof = 1'b0;
+      source_next();
+    end
+  end
+
+  // RESET MONITORS
+  real core_reset_time = 0.0;
+  real tx_reset_time = 0.0;
+  real apb_reset_time = 0.0;
+  int  core_control_change = -1;
+  int  apb_control_change = -1;
+  int  apb_map_entry = -1;
+  bit  apb_reset_seen = 1'b0;
+
+  always @(negedge rst_core_n) begin
+    if (resets_started) begin
+      core_reset_time = $realtime;
+      model_aligned = 1'b0;
+      sof_error_total = 0;
+      frames_started = 0;
+      note(HISTORY_SOF_ERRORS, 0);
+      note(HISTORY_FRAME_COUNT, 0);
+      note(HISTORY_ALIGNED, 0);
+      note(HISTORY_CORE_RESET, 1);
+      core_reset_pending = 1'b1;
+      ready_seen_high = 1'b0;
+      control_change($realtime, NEVER, shadow_control[0], shadow_control[0], 1'b1);
+      core_control_change = control_changes.size() - 1;
+      #0.001;
+      if (map_ready !== 1'b0)
+        fail("map_ready does not fall when rst_core_n falls");
+    end
+  end
+
+  always @(posedge rst_core_n) begin
+    if (core_control_change >= 0)
+      control_changes[core_control_change].t_end = $realtime + RESEND_NS;
+    note(HISTORY_CORE_RESET, 0);
+  end
+
+  always @(negedge rst_tx_n) begin
+    if (resets_started) begin
+      tx_reset_time = $realtime;
+      tx_reset_pending = 1'b1;
+      tx_limit_state = 1;
+      underflows_seen = 0;
+      note(HISTORY_UNDERFLOWS, 0);
+      note(HISTORY_TX_RESET, 1);
+      map_expect(LANE_MAP_DEFAULT, $realtime, NEVER);
+    end
+  end
+
+  always @(posedge rst_tx_n) begin
+    if (resets_started)
+      map_expect(shadow_active, tx_reset_time, $realtime + RESEND_NS);
+    note(HISTORY_TX_RESET, 0);
+  end
+
+  always @(negedge rst_apb_n) begin
+    apb_reset_seen = 1'b1;
+    if (resets_started) begin
+      apb_reset_time = $realtime;
+      control_change($realtime, NEVER, shadow_control[0], 1'b0, 1'b1);
+      apb_control_change = control_changes.size() - 1;
+      map_expect(LANE_MAP_DEFAULT, $realtime, NEVER);
+      apb_map_entry = map_list.size() - 1;
+      shadow_control = '0;
+      shadow_map_lo = LANE_MAP_DEFAULT[31:0];
+      shadow_map_hi = LANE_MAP_DEFAULT[63:32];
+      shadow_active = LANE_MAP_DEFAULT;
+      shadow_table_slice = '0;
+      queued_slice = '0;
+      #0.001;
+      if (apb_pready !== 1'b0)
+        fail("apb_pready does not fall when rst_apb_n falls");
+    end
+  end
+
+  always @(posedge rst_apb_n) begin
+    if (apb_control_change >= 0)
+      control_changes[apb_control_change].t_end = $realtime + RESEND_NS;
+    if (apb_map_entry >= 0)
+      map_deadline[apb_map_entry] = $realtime + RESEND_NS;
+  end
+
+  always @(posedge clk_apb)
+    if (resets_started && !rst_apb_n && apb_pready !== 1'b0)
+      fail("apb_pready is high while rst_apb_n is low");
+
+  // +trace_apb prints the bus at every clk_apb edge of a transfer
+  bit trace_apb = 1'b0;
+
+  always @(posedge clk_apb)
+    if (trace_apb && apb_psel)
+      $display("APB %0.1f ns: penable %b pwrite %b paddr %03x pwdata %08x pstrb %h | pready %b pslverr %b prdata %08x",
+               $realtime, apb_penable, apb_pwrite, apb_paddr, apb_pwdata, apb_pstrb, apb_pready, apb_pslverr, apb_prdata);
+
+  // APB
+  // Transfers are queued and carried out by one driver process. Verilator copies a timed task
+  // into every caller, so the callers only queue operations and wait, to hold the build time down.
+  localparam int OP_WRITE       = 0;
+  localparam int OP_EXPECT      = 1;
+  localparam int OP_READ        = 2;
+  localparam int OP_HISTORY     = 3;
+  localparam int OP_STATUS      = 4;
+  localparam int OP_APPLY       = 5;
+  localparam int OP_TABLE_WRITE = 6;
+  localparam int OP_TABLE_READ  = 7;
+  localparam int OP_RAW         = 8;
+
+  typedef struct {
+    int          kind;
+    logic [11:0] address;
+    logic [31:0] data;         // write data, expected data, or the expected sticky bits
+    logic [3:0]  strobe;
+    int          slice;
+    int          entry;
+    bit          low_half;
+    int          allowed;      // pslverr: 0 never, 1 at once, 2 either way
+    int          history;
+    string       name;
+  } apb_op_t;
+
+  apb_op_t     apb_ops [$];
+  real         apb_last_edge = -1.0;
+  localparam real APB_DRIVE_NS = 1.0;
+  logic [1:0]  queued_slice = '0;
+  logic [31:0] reply_data = '0;
+  bit          reply_error = 1'b0;
+  bit          reply_aborted = 1'b0;
+  int          reply_waits = 0;
+  real         reply_start = 0.0;
+  real         reply_end = 0.0;
+
+  initial begin
+    apb_op_t op;
+    forever begin
+      wait (apb_ops.size() != 0);
+      op = apb_ops[0];
+      reply_data = '0;
+      reply_error = 1'b0;
+      reply_aborted = 1'b0;
+      reply_waits = 0;
+
+      // Inputs change a little after the clk_apb edge. Verilator lets a timed process's
+      // nonblocking write at an edge reach the design's flops at that same edge, so the
+      // driver never writes at the edge itself.
+      if (!same_time($realtime, apb_last_edge + APB_DRIVE_NS)) begin
+        @(posedge clk_apb);
+        #(APB_DRIVE_NS);
+      end
+
+      // setup
+      apb_reset_seen = !rst_apb_n;
+      reply_start = $realtime;
+      apb_psel    = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite  = op_writes(op.kind);
+      apb_paddr   = op.address;
+      apb_pwdata  = op_writes(op.kind) ? op.data : $urandom();
+      apb_pstrb   = op_writes(op.kind) ? op.strobe : 4'h0;
+      apb_pprot   = 3'($urandom());
+
+      // access
+      @(posedge clk_apb);
+      #(APB_DRIVE_NS);
+      apb_penable = 1'b1;
+      forever begin
+        @(posedge clk_apb);
+        if (apb_reset_seen || !rst_apb_n) begin
+          reply_aborted = 1'b1;
+          break;
+        end
+        if (apb_pready === 1'b1) begin
+          reply_data = apb_prdata;
+          reply_error = apb_pslverr;
+          break;
+        end
+        if (apb_pready !== 1'b0)
+          fail($sformatf("apb_pready is %b in an access to %03x", apb_pready, op.address));
+        reply_waits++;
+        if (reply_waits > 300) begin
+          fail($sformatf("APB access to %03x never ends", op.address));
+          reply_aborted = 1'b1;
+          break;
+        end
+      end
+      reply_end = $realtime;
+      apb_last_edge = $realtime;
+      #(APB_DRIVE_NS);
+      apb_psel    = 1'b0;
+      apb_penable = 1'b0;
+      op_done(op);
+      void'(apb_ops.pop_front());
+    end
+  end
+
+  function automatic bit same_time(input real first, input real second);
+    return first - second < 0.0005 && second - first < 0.0005;
+  endfunction
+
+  function automatic bit op_writes(input int kind);
+    return kind == OP_WRITE || kind == OP_APPLY || kind == OP_TABLE_WRITE;
+  endfunction
+
+  task automatic apb_flush();
+    wait (apb_ops.size() == 0);
+  endtask
+
+  function automatic void queue_op(input int kind, input logic [11:0] address, input logic [31:0] data, input string name = "");
+    apb_op_t op;
+    op.kind = kind;
+    op.address = address;
+    op.data = data;
+    op.strobe = 4'hF;
+    op.slice = 0;
+    op.entry = 0;
+    op.low_half = 1'b0;
+    op.allowed = 0;
+    op.history = 0;
+    op.name = name;
+    apb_ops.push_back(op);
+  endfunction
+
+  function automatic void queue_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    queue_op(OP_WRITE, address, data);
+    apb_ops[apb_ops.size() - 1].strobe = strobe;
+    if (address == ADDR_TABLE_SLICE && strobe[0])
+      queued_slice = data[1:0];
+  endfunction
+
+  function automatic void queue_history(input logic [11:0] address, input int history, input string name);
+    queue_op(OP_HISTORY, address, '0, name);
+    apb_ops[apb_ops.size() - 1].history = history;
+  endfunction
+
+  function automatic void queue_table(input int kind, input int slice, input int entry, input bit low_half,
+                                      input logic [31:0] data, input logic [3:0] strobe, input int allowed);
+    if (queued_slice != 2'(slice))
+      queue_write(ADDR_TABLE_SLICE, slice);
+    queue_op(kind, ADDR_TABLE_BASE + 12'(8 * entry + 4 * low_half), data);
+    apb_ops[apb_ops.size() - 1].slice = slice;
+    apb_ops[apb_ops.size() - 1].entry = entry;
+    apb_ops[apb_ops.size() - 1].low_half = low_half;
+    apb_ops[apb_ops.size() - 1].strobe = strobe;
+    apb_ops[apb_ops.size() - 1].allowed = allowed;
+  endfunction
+
+  function automatic void queue_apply(input int allowed);
+    queue_op(OP_APPLY, ADDR_LANE_MAP_APPLY, 32'h1);
+    apb_ops[apb_ops.size() - 1].allowed = allowed;
+  endfunction
+
+  // checks and shadows once a transfer has ended
+  function automatic void op_done(input apb_op_t op);
+    bit plain = op.kind == OP_WRITE || op.kind == OP_EXPECT || op.kind == OP_READ || op.kind == OP_HISTORY || op.kind == OP_STATUS;
+    if (plain && (reply_aborted || reply_error || reply_waits != 0))
+      fail($sformatf("register access to %03x: aborted %0d, pslverr %0d, %0d wait cycles", op.address, reply_aborted, reply_error, reply_waits));
+    case (op.kind)
+      OP_WRITE:       register_written(op.address, op.data, op.strobe);
+      OP_EXPECT:      if (reply_data !== op.data) fail($sformatf("%s reads %08x, expected %08x", op.name, reply_data, op.data));
+      OP_HISTORY:     if (reply_data[31:16] != 0 || !held(op.history, reply_start - STATUS_AGE_NS, reply_end, int'(reply_data)))
+                        fail($sformatf("%s reads %0d, which the bench never saw in force", op.name, reply_data));
+      OP_STATUS:      status_read(op.data);
+      OP_APPLY:       apply_done(op.allowed);
+      OP_TABLE_WRITE: table_write_done(op);
+      OP_TABLE_READ:  table_read_done(op);
+      default:        ;
+    endcase
+  endfunction
+
+  function automatic void register_written(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    logic [31:0] merged;
+    if (address == ADDR_CONTROL) begin
+      merged = shadow_control;
+      for (int b = 0; b < 4; b++)
+        if (strobe[b])
+          merged[8 * b +: 8] = data[8 * b +: 8];
+      merged = merged & 32'h1;
+      if (merged[0] != shadow_control[0])
+        control_change(reply_end, reply_end + CONTROL_NS, shadow_control[0], merged[0], 1'b0);
+      shadow_control = merged;
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (address == ADDR_LANE_MAP_LO && strobe[b])
+        shadow_map_lo[8 * b +: 8] = data[8 * b +: 8];
+      if (address == ADDR_LANE_MAP_HI && strobe[b])
+        shadow_map_hi[8 * b +: 8] = data[8 * b +: 8];
+    end
+    if (address == ADDR_TABLE_SLICE && strobe[0])
+      shadow_table_slice = data[1:0];
+  endfunction
+
+  function automatic void status_read(input logic [31:0] sticky);
+    real from_ns = reply_start - STATUS_AGE_NS;
+    if (reply_data[31:6] != 0)
+      fail($sformatf("STATUS reads %08x, with bits above 5 set", reply_data));
+    if (reply_data[STATUS_SOF_ERROR] != sticky[STATUS_SOF_ERROR])
+      fail($sformatf("STATUS.sof_error reads %0d, expected %0d", reply_data[STATUS_SOF_ERROR], sticky[STATUS_SOF_ERROR]));
+    if (reply_data[STATUS_UNDERFLOW] != sticky[STATUS_UNDERFLOW])
+      fail($sformatf("STATUS.underflow reads %0d, expected %0d", reply_data[STATUS_UNDERFLOW], sticky[STATUS_UNDERFLOW]));
+    if (!held(HISTORY_ALIGNED, from_ns, reply_end, int'(reply_data[STATUS_ALIGNED])))
+      fail($sformatf("STATUS.aligned reads %0d", reply_data[STATUS_ALIGNED]));
+    if (!held(HISTORY_CORE_RESET, from_ns, reply_end, int'(reply_data[STATUS_CORE_IN_RESET])))
+      fail($sformatf("STATUS.core_in_reset reads %0d", reply_data[STATUS_CORE_IN_RESET]));
+    if (!held(HISTORY_TX_RESET, from_ns, reply_end, int'(reply_data[STATUS_TX_IN_RESET])))
+      fail($sformatf("STATUS.tx_in_reset reads %0d", reply_data[STATUS_TX_IN_RESET]));
+  endfunction
+
+  // apply, delayed while a crossing is in flight
+  function automatic void apply_done(input int allowed);
+    if (reply_aborted || (allowed == 0 && reply_error) || (allowed == 1 && !reply_error))
+      fail($sformatf("apply: aborted %0d, pslverr %0d", reply_aborted, reply_error));
+    if (allowed == 1 && reply_waits != 0)
+      fail("an apply during the lane reset waits instead of ending at once");
+    if (!reply_aborted && !reply_error) begin
+      shadow_active = {shadow_map_hi, shadow_map_lo};
+      map_expect(shadow_active, reply_start, reply_end + 16.0 * apb_period + 3.0 * tx_period);
+    end
+  endfunction
+
+  function automatic void table_write_done(input apb_op_t op);
+    table_write_t record;
+    if (reply_aborted || (op.allowed == 0 && reply_error) || (op.allowed == 1 && !reply_error))
+      fail($sformatf("table write to slice %0d entry %0d: aborted %0d, pslverr %0d", op.slice, op.entry, reply_aborted, reply_error));
+    if (op.allowed == 1 && reply_waits != 0)
+      fail("a table write during the core reset waits instead of ending at once");
+    if (reply_aborted || (reply_error && op.allowed != 2))
+      return;
+    record.slice = op.slice;
+    record.entry = op.entry;
+    record.data = op.low_half ? {32'h0, op.data} : {op.data, 32'h0};
+    record.mask = '0;
+    for (int b = 0; b < 4; b++)
+      if (op.strobe[b])
+        record.mask[(op.low_half ? 0 : 32) + 8 * b +: 8] = 8'hFF;
+    record.t_start = reply_start;
+    record.t_end = reply_end;
+    record.maybe = reply_error;
+    table_writes.push_back(record);
+  endfunction
+
+  function automatic void table_read_done(input apb_op_t op);
+    if (reply_aborted || (op.allowed == 0 && reply_error) || (op.allowed == 1 && !reply_error))
+      fail($sformatf("table read of slice %0d entry %0d: aborted %0d, pslverr %0d", op.slice, op.entry, reply_aborted, reply_error));
+    if (op.allowed == 1 && reply_waits != 0)
+      fail("a table read during the core reset waits instead of ending at once");
+    if (reply_error && reply_data !== 32'h0)
+      fail($sformatf("table read with pslverr returns %08x, not 0", reply_data));
+    if (!reply_error && !reply_aborted && !table_read_ok(op.slice, op.entry, op.low_half, reply_data))
+      fail($sformatf("table read of slice %0d entry %0d half %0d returns %08x", op.slice, op.entry, op.low_half, reply_data));
+  endfunction
+
+  // the entry as the host sees it, with writes that may or may not have landed
+  function automatic bit table_read_ok(input int slice, input int entry, input bit low_half, input logic [31:0] data);
+    logic [63:0] values [$];
+    logic [63:0] masks  [$];
+    int          count;
+    values.push_back(64'h0);
+    masks.push_back(64'h0);
+    foreach (table_writes[i]) begin
+      if (table_writes[i].slice != slice || table_writes[i].entry != entry)
+        continue;
+      count = values.size();
+      for (int c = 0; c < count; c++) begin
+        logic [63:0] value = (values[c] & ~table_writes[i].mask) | (table_writes[i].data & table_writes[i].mask);
+        logic [63:0] mask = masks[c] | table_writes[i].mask;
+        if (table_writes[i].maybe) begin
+          values.push_back(value);
+          masks.push_back(mask);
+        end else begin
+          values[c] = value;
+          masks[c] = mask;
+        end
+      end
+    end
+    foreach (values[c]) begin
+      logic [31:0] value = low_half ? values[c][31:0] : values[c][63:32];
+      logic [31:0] mask = low_half ? masks[c][31:0] : masks[c][63:32];
+      if ((data & mask) == (value & mask))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // REGISTER TASKS
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    queue_write(address, data, strobe);
+    apb_flush();
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] wanted, input string name);
+    queue_op(OP_EXPECT, address, wanted, name);
+    apb_flush();
+  endtask
+
+  function automatic void queue_register_checks();
+    queue_op(OP_EXPECT, ADDR_ID, ID_VALUE, "ID");
+    queue_op(OP_EXPECT, ADDR_CONTROL, shadow_control, "CONTROL");
+    queue_op(OP_EXPECT, ADDR_LANE_MAP_LO, shadow_map_lo, "LANE_MAP_LO");
+    queue_op(OP_EXPECT, ADDR_LANE_MAP_HI, shadow_map_hi, "LANE_MAP_HI");
+    queue_op(OP_EXPECT, ADDR_ACTIVE_MAP_LO, shadow_active[31:0], "ACTIVE_MAP_LO");
+    queue_op(OP_EXPECT, ADDR_ACTIVE_MAP_HI, shadow_active[63:32], "ACTIVE_MAP_HI");
+    queue_op(OP_EXPECT, ADDR_TABLE_SLICE, {30'h0, shadow_table_slice}, "TABLE_SLICE");
+  endfunction
+
+  task automatic check_registers();
+    apb_flush();
+    queue_register_checks();
+    apb_flush();
+  endtask
+
+  // counts and status against recent history
+  task automatic check_counts(input bit sof_sticky, input bit underflow_sticky);
+    logic [31:0] sticky = '0;
+    sticky[STATUS_SOF_ERROR] = sof_sticky;
+    sticky[STATUS_UNDERFLOW] = underflow_sticky;
+    queue_history(ADDR_FRAME_COUNT, HISTORY_FRAME_COUNT, "FRAME_COUNT");
+    queue_history(ADDR_SOF_ERROR_COUNT, HISTORY_SOF_ERRORS, "SOF_ERROR_COUNT");
+    queue_history(ADDR_UNDERFLOW_COUNT, HISTORY_UNDERFLOWS, "UNDERFLOW_COUNT");
+    queue_op(OP_STATUS, ADDR_STATUS, sticky);
+    apb_flush();
+  endtask
+
+  task automatic apply_map(input int allowed);
+    queue_apply(allowed);
+    apb_flush();
+  endtask
+
+  task automatic set_map(input logic [63:0] lane_map);
+    queue_write(ADDR_LANE_MAP_LO, lane_map[31:0]);
+    queue_write(ADDR_LANE_MAP_HI, lane_map[63:32]);
+    queue_apply(0);
+    apb_flush();
+  endtask
+
+  task automatic select_slice(input int slice);
+    if (queued_slice != 2'(slice))
+      queue_write(ADDR_TABLE_SLICE, slice);
+    apb_flush();
+  endtask
+
+  task automatic table_write(input int slice, input int entry, input bit low_half, input logic [31:0] data,
+                             input logic [3:0] strobe, input int allowed);
+    queue_table(OP_TABLE_WRITE, slice, entry, low_half, data, strobe, allowed);
+    apb_flush();
+  endtask
+
+  task automatic table_read(input int slice, input int entry, input bit low_half, input int allowed);
+    queue_table(OP_TABLE_READ, slice, entry, low_half, '0, 4'h0, allowed);
+    apb_flush();
+  endtask
+
+  // a transfer with no checks, for the runs that cut one short
+  task automatic raw_transfer(input bit write, input logic [11:0] address);
+    queue_op(write ? OP_WRITE : OP_RAW, address, '0);
+    apb_ops[apb_ops.size() - 1].kind = OP_RAW;
+    apb_flush();
+  endtask
+
+  task automatic wait_status_bit(input int bit_index, input bit value);
+    for (int tries = 0; tries < 100; tries++) begin
+      queue_op(OP_READ, ADDR_STATUS, '0);
+      apb_flush();
+      if (reply_data[bit_index] == value)
+        return;
+    end
+    fail($sformatf("STATUS bit %0d never reads %0d", bit_index, value));
+  endtask
+
+  // SETTINGS
+  logic [63:0] table_plan [int];          // slice * 256 + entry
+
+  function automatic logic [63:0] plan_value(input int slice, input int entry);
+    if (table_plan.exists(slice * 256 + entry))
+      return table_plan[slice * 256 + entry];
+    return {8'h00, 8'(entry * 7 + slice), 8'h00, 8'(slice), 8'(entry), 24'h5A_C3_0F ^ 24'(entry * 9731 + slice * 77)};
+  endfunction
+
+  // queued only, so that the writes go on while traffic runs
+  function automatic void queue_entries(input int first, input int last);
+    for (int entry = first; entry <= last; entry++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        logic [63:0] value = plan_value(slice, entry % 256);
+        queue_table(OP_TABLE_WRITE, slice, entry % 256, 1'b0, value[63:32], 4'hF, 0);
+        queue_table(OP_TABLE_WRITE, slice, entry % 256, 1'b1, value[31:0], 4'hF, 0);
+      end
+    end
+  endfunction
+
+  task automatic load_vectors();
+    $readmemh("tb/vectors/setting.hex", vector_setting);
+    $readmemh("tb/vectors/lanes.hex", vector_lanes);
+    $readmemh("tb/vectors/input_head.hex", vector_inputs);
+    if (vector_setting[3] != VECTOR_ENTRIES)
+      fail("tb/vectors/setting.hex does not hold the expected number of table entries");
+    for (int s = 0; s < SLICES; s++)
+      for (int e = 0; e < VECTOR_ENTRIES; e++)
+        table_plan[s * 256 + e] = vector_setting[4 + s * VECTOR_ENTRIES + e];
+  endtask
+
+  // vector setting, most entries written while traffic runs
+  task automatic program_setting(input int last_entry);
+    queue_entries(0, 1);
+    queue_write(ADDR_CONTROL, 32'h1);
+    queue_write(ADDR_LANE_MAP_LO, vector_setting[2][31:0]);
+    queue_write(ADDR_LANE_MAP_HI, vector_setting[2][63:32]);
+    queue_apply(0);
+    apb_flush();
+    queue_entries(2, last_entry);
+  endtask
+
+  task automatic start_source(input logic [31:0] seed, input int mode);
+    source_state = seed;
+    source_next();
+    source_mode = mode;
+  endtask
+
+  task automatic wait_core_cycles(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_frame_word(input int frame, input int position);
+    if (model_aligned && (model_frame > frame || (model_frame == frame && model_position > position)))
+      fail($sformatf("bench: frame %0d word %0d had passed before the step that waits for it", frame, position));
+    wait (model_aligned && (model_frame > frame || (model_frame == frame && model_position >= position)));
+  endtask
+
+  task automatic wait_sent(input int index);
+    wait (lanes_sending && sent_sequence == model_sequence && next_index > index);
+  endtask
+
+  task automatic wait_offered_word(input real offset);
+    do begin
+      @(posedge clk_core);
+      #(offset);
+    end while (map_ready !== 1'b1 || map_valid !== 1'b1);
+  endtask
+
+  // RESETS
+  task automatic start_up();
+    rst_core_n = 1'b0;
+    rst_tx_n = 1'b0;
+    rst_apb_n = 1'b0;
+    shadow_control = '0;
+    shadow_map_lo = LANE_MAP_DEFAULT[31:0];
+    shadow_map_hi = LANE_MAP_DEFAULT[63:32];
+    shadow_active = LANE_MAP_DEFAULT;
+    shadow_table_slice = '0;
+    map_expect(LANE_MAP_DEFAULT, 0.0, 0.0);
+    for (int kind = HISTORY_FRAME_COUNT; kind <= HISTORY_TX_RESET; kind++)
+      note(kind, 0);
+    #30.3;
+    rst_apb_n = 1'b1;
+    #3.1;
+    rst_tx_n = 1'b1;
+    #2.7;
+    rst_core_n = 1'b1;
+    resets_started = 1'b1;
+    @(posedge clk_apb);
+  endtask
+
+  task automatic pulse(input int which, input real width);
+    case (which)
+      0: rst_core_n = 1'b0;
+      1: rst_tx_n = 1'b0;
+      default: rst_apb_n = 1'b0;
+    endcase
+    #(width);
+    case (which)
+      0: rst_core_n = 1'b1;
+      1: rst_tx_n = 1'b1;
+      default: rst_apb_n = 1'b1;
+    endcase
+  endtask
+
+  // the source must give exactly the model's words
+  int source_check_words = 32;                 // a variable, so that Verilator keeps the loop
+
+  function automatic void check_source_words();
+    logic [31:0]  state = vector_setting[0][31:0];
+    logic [511:0] word;
+    for (int i = 0; i < source_check_words; i++) begin
+      for (int d = 0; d < source_check_words / 2; d++) begin
+        state = xorshift(state);
+        word = {word[479:0], state};
+      end
+      if (word != vector_inputs[i])
+        fail($sformatf("source word %0d differs from tb/vectors/input_head.hex", i));
+    end
+  endfunction
+
+  // RUN: WORKLOAD
+  task automatic run_workload();
+    int frame_cycles;
+    tx_period = 1.215;
+    watchdog_ns = 100000.0;
+    load_vectors();
+    start_up();
+    check_registers();
+    check_counts(1'b0, 1'b0);
+    program_setting(measure_frames + 4);
+
+    check_source_words();
+
+    vectors_on = 1'b1;
+    start_source(vector_setting[0][31:0], SOURCE_FULL);
+    wait (measure_done);
+    frame_cycles = int'($ceil((measure_end - measure_start) / core_period / measure_frames));
+    $display("FIGURE frame_cycles %0d", frame_cycles);
+    $display("workload: mark reached at %0.1f ns, %0d frames in %0.1f ns", mark_time, measure_frames, measure_end - measure_start);
+    check_registers();
+    check_counts(1'b0, 1'b0);
+    queue_write(12'h100, 32'hFFFF_FFFF);
+    queue_op(OP_EXPECT, 12'h100, 32'h0, "unlisted address 100");
+    queue_op(OP_EXPECT, 12'h7FC, 32'h0, "unlisted address 7FC");
+    apb_flush();
+    if (underflows_seen != 0)
+      fail($sformatf("%0d lane underflows in the workload", underflows_seen));
+    if (vector_words_checked != VECTOR_FRAMES * LANES * VECTOR_WINDOW)
+      fail($sformatf("%0d lane words compared with the model, expected %0d", vector_words_checked, VECTOR_FRAMES * LANES * VECTOR_WINDOW));
+  endtask
+
+  // RUN: BURST
+  task automatic run_burst();
+    tx_period = 1.01;
+    start_up();
+    start_source(32'h0BAD_F00D, SOURCE_FULL);
+    wait (mark_seen);
+    $display("burst: mark after %0d frame boundaries, %0d map_ready-low cycles before it, fill about %0d",
+             boundaries_before_mark, lows_before_mark, mark_fill);
+    if (LANE_STAGE_DEPTH == 2 && lows_before_mark != 0)
+      fail($sformatf("map_ready low for %0d cycles before the mark at LANE_STAGE_DEPTH 2", lows_before_mark));
+    if (LANE_STAGE_DEPTH == 1 && lows_before_mark != boundaries_before_mark)
+      fail($sformatf("map_ready low for %0d cycles over %0d frame boundaries at LANE_STAGE_DEPTH 1", lows_before_mark, boundaries_before_mark));
+    if (boundaries_before_mark < 3)
+      fail("the burst reached the mark before three frame boundaries, so it proves little");
+    if (mark_fill < HIGH_WATER_MARK - 8)
+      fail($sformatf("map_ready fell with about %0d lane words in flight, below the mark of %0d", mark_fill, HIGH_WATER_MARK));
+    wait_core_cycles(300);
+    if (underflows_seen != 0)
+      fail("underflow in the burst");
+  endtask
+
+  // RUN: RESET_CORE
+  task automatic run_reset_core();
+    tx_period = 1.215;
+    load_vectors();
+    start_up();
+    program_setting(VECTOR_ENTRIES - 1);
+    start_source(32'h1234_5678, SOURCE_FULL);
+    apb_flush();
+    wait_frame_word(model_frame + 1, 300);
+    wait_sent(next_index + 100);
+
+    // a framing error first, so that the reset has a count to clear
+    source_sof_at = (source_position + 50) % FRAME_WORDS;
+    if (source_sof_at == 0)
+      source_sof_at = 1;
+    wait (sof_error_total == 1);
+    #(STATUS_AGE_NS);
+    check_counts(1'b1, 1'b0);
+    reg_write(ADDR_STATUS, 32'h1 << STATUS_SOF_ERROR);
+    check_counts(1'b0, 1'b0);
+
+    // one cycle, the mapper carries on mid-frame
+    #0.33;
+    pulse(0, core_period);
+    wait_frame_word(0, 500);
+    wait_sent(400);
+    check_registers();
+    check_counts(1'b0, 1'b0);
+    wait_frame_word(1, 200);
+
+    // long, the mapper starts a new frame
+    #0.71;
+    pulse(0, 80.0);
+    source_restart = 1'b1;
+    wait_frame_word(1, 400);
+    wait_sent(FRAME_WORDS + 200);
+    check_registers();
+    check_counts(1'b0, 1'b0);
+    if (underflows_seen != 0)
+      fail("a core reset was counted as an underflow by the lanes");
+  endtask
+
+  // RUN: RESET_TX
+  task automatic run_reset_tx();
+    tx_period = 1.215;
+    load_vectors();
+    start_up();
+    program_setting(VECTOR_ENTRIES - 1);
+    start_source(32'h2345_6789, SOURCE_FULL);
+    apb_flush();
+    wait_sent(FRAME_WORDS / 2);
+
+    // an underflow first, so that the reset has a count to clear
+    source_mode = SOURCE_OFF;
+    wait (!lanes_sending);
+    wait_core_cycles(50);
+    source_mode = SOURCE_FULL;
+    wait_sent(next_index + 200);
+    #(STATUS_AGE_NS);
+    check_counts(1'b0, 1'b1);
+    reg_write(ADDR_STATUS, 32'h1 << STATUS_UNDERFLOW);
+    check_counts(1'b0, 1'b0);
+
+    #0.29;
+    pulse(1, tx_period);
+    wait (!tx_reset_pending);
+    wait_sent(next_index + 300);
+    check_registers();
+    check_counts(1'b0, 1'b0);
+
+    #0.53;
+    pulse(1, 50.0 * tx_period);
+    wait (!tx_reset_pending);
+    wait_sent(next_index + 300);
+    check_registers();
+    check_counts(1'b0, 1'b0);
+    if (restarts != 4)
+      fail($sformatf("the lanes started %0d times, expected 4", restarts));
+  endtask
+
+  // RUN: RESET_APB
+  task automatic run_reset_apb();
+    tx_period = 1.215;
+    load_vectors();
+    start_up();
+    program_setting(VECTOR_ENTRIES - 1);
+    start_source(32'h3456_789A, SOURCE_FULL);
+    apb_flush();
+    wait_sent(FRAME_WORDS / 2);
+
+    @(posedge clk_apb);
+    #3.7;
+    pulse(2, apb_period);
+    check_registers();
+    check_counts(1'b0, 1'b0);
+    table_read(0, 1, 1'b0, 0);
+    table_read(0, 1, 1'b1, 0);
+    wait_sent(next_index + 600);
+
+    reg_write(ADDR_CONTROL, 32'h1);
+    set_map(vector_setting[2]);
+    wait_sent(next_index + 300);
+    #4.1;
+    pulse(2, 30.0 * apb_period);
+    check_registers();
+    check_counts(1'b0, 1'b0);
+    table_read(3, 2, 1'b1, 0);
+    wait_sent(next_index + 600);
+    if (restarts != 1)
+      fail("an APB reset stopped the lanes");
+  endtask
+
+  // RUN: RESET_EDGES
+  task automatic run_reset_edges();
+    tx_period = 1.215;
+    load_vectors();
+    start_up();
+    program_setting(VECTOR_ENTRIES - 1);
+    start_source(32'h4567_89AB, SOURCE_FULL);
+    apb_flush();
+    wait_sent(300);
+
+    // core reset between edges while a word is offered
+    wait_offered_word(0.4);
+    pulse(0, 6.0);
+    source_restart = 1'b1;
+    wait_sent(200);
+
+    // core reset while a table read waits for clk_core
+    select_slice(1);
+    fork
+      table_read(1, 9, 1'b0, 2);
+      begin
+        wait (apb_psel && apb_penable);
+        #2.3;
+        rst_core_n = 1'b0;
+      end
+    join
+    table_write(2, 9, 1'b1, 32'hC0FF_EE00, 4'hF, 2);
+    #40;
+    rst_core_n = 1'b1;
+    source_restart = 1'b1;
+    wait_sent(200);
+
+    // core reset while a table write waits for clk_core
+    select_slice(3);
+    fork
+      table_write(3, 9, 1'b0, 32'h1234_ABCD, 4'hF, 2);
+      begin
+        wait (apb_psel && apb_penable);
+        #11.3;
+        pulse(0, 20.0);
+        source_restart = 1'b1;
+      end
+    join
+    table_read(3, 9, 1'b0, 0);
+    wait_sent(200);
+
+    // lane reset between edges while a word is offered
+    wait_offered_word(0.6);
+    pulse(1, 3.0);
+    wait (!tx_reset_pending);
+    wait_sent(next_index + 200);
+
+    // lane reset while an apply crosses
+    reg_write(ADDR_LANE_MAP_LO, 32'h0123_4567);
+    reg_write(ADDR_LANE_MAP_HI, 32'h89AB_CDEF);
+    fork
+      apply_map(0);
+      begin
+        wait (apb_psel && apb_penable);
+        @(posedge clk_apb);
+        #0.8;
+        pulse(1, 25.0);
+      end
+    join
+    wait (!tx_reset_pending);
+    wait_sent(next_index + 200);
+    check_registers();
+
+    // lane reset between edges in the ACCESS phase of an apply
+    reg_write(ADDR_LANE_MAP_LO, 32'h4567_0123);
+    fork
+      apply_map(2);
+      begin
+        wait (apb_psel && apb_penable);
+        #4.0;
+        pulse(1, 25.0);
+      end
+    join
+    wait (!tx_reset_pending);
+    wait_sent(next_index + 200);
+    check_registers();
+
+    // APB reset between edges while a mapper word is offered
+    wait_offered_word(0.3);
+    pulse(2, 20.0);
+    wait_sent(next_index + 200);
+    check_registers();
+
+    // APB reset between edges in the ACCESS phase of a register read
+    fork
+      raw_transfer(1'b0, ADDR_ID);
+      begin
+        wait (apb_psel && apb_penable);
+        #3.0;
+        rst_apb_n = 1'b0;
+      end
+    join
+    if (!reply_aborted)
+      fail("a register read completed after rst_apb_n fell");
+    #25;
+    rst_apb_n = 1'b1;
+
+    // APB reset while a table read waits for clk_core
+    fork
+      raw_transfer(1'b0, ADDR_TABLE_BASE + 12'd16);
+      begin
+        wait (apb_psel && apb_penable);
+        #13.0;
+        rst_apb_n = 1'b0;
+      end
+    join
+    if (!reply_aborted)
+      fail("a table read completed after rst_apb_n fell");
+    #25;
+    rst_apb_n = 1'b1;
+    check_registers();
+    wait_sent(next_index + 300);
+    check_counts(1'b0, 1'b0);
+  endtask
+
+  // RUN: RESET_ACCESS
+  task automatic run_reset_access();
+    tx_period = 1.215;
+    load_vectors();
+    start_up();
+    program_setting(VECTOR_ENTRIES - 1);
+    start_source(32'h5678_9ABC, SOURCE_FULL);
+    apb_flush();
+    wait_sent(300);
+
+    // table accesses during a core reset
+    rst_core_n = 1'b0;
+    wait_status_bit(STATUS_CORE_IN_RESET, 1'b1);
+    table_read(0, 3, 1'b0, 1);
+    table_write(0, 3, 1'b0, 32'hDEAD_BEEF, 4'hF, 1);
+    table_write(1, 20, 1'b1, 32'h0BAD_0BAD, 4'hF, 1);
+    rst_core_n = 1'b1;
+    source_restart = 1'b1;
+    wait_status_bit(STATUS_CORE_IN_RESET, 1'b0);
+    table_write(1, 20, 1'b1, 32'h600D_600D, 4'hF, 0);
+    table_read(1, 20, 1'b1, 0);
+    table_read(0, 3, 1'b0, 0);
+    wait_sent(300);
+
+    // apply during a lane reset
+    reg_write(ADDR_LANE_MAP_LO, 32'h3210_7654);
+    rst_tx_n = 1'b0;
+    wait_status_bit(STATUS_TX_IN_RESET, 1'b1);
+    apply_map(1);
+    check_registers();
+    rst_tx_n = 1'b1;
+    wait_status_bit(STATUS_TX_IN_RESET, 1'b0);
+    apply_map(0);
+    wait (!tx_reset_pending);
+    wait_sent(next_index + 300);
+    check_registers();
+
+    // APB reset, then a transfer at the first edge after it
+    @(posedge clk_apb);
+    #1.3;
+    rst_apb_n = 1'b0;
+    raw_transfer(1'b0, ADDR_ID);
+    if (!reply_aborted)
+      fail("an APB read completed while rst_apb_n was low");
+    repeat (5) @(posedge clk_apb);
+    #2.2;
+    rst_apb_n = 1'b1;
+    @(posedge clk_apb);
+    apb_last_edge = $realtime;
+    #(APB_DRIVE_NS);
+    reg_expect(ADDR_ID, ID_VALUE, "ID in the first transfer after the APB reset");
+    check_registers();
+    wait_sent(next_index + 300);
+    check_counts(1'b0, 1'b0);
+  endtask
+
+  // RUN: LANE_SWAP
+  task automatic run_lane_swap();
+    logic [63:0] first_map;
+    logic [63:0] swapped;
+    tx_period = 1.215;
+    start_up();
+    for (int p = 0; p < LANES; p++)
+      first_map[4 * p +: 4] = 4'((7 * p + 2) % 16);
+    set_map(first_map);
+    start_source(32'h6789_ABCD, SOURCE_FULL);
+    wait_sent(FRAME_WORDS / 2);
+
+    // lanes 3 and 12 exchanged, one apply
+    swapped = first_map;
+    swapped[4 * 3 +: 4] = first_map[4 * 12 +: 4];
+    swapped[4 * 12 +: 4] = first_map[4 * 3 +: 4];
+    reg_write(ADDR_LANE_MAP_LO, swapped[31:0]);
+    reg_expect(ADDR_ACTIVE_MAP_LO, first_map[31:0], "ACTIVE_MAP_LO before the apply");
+    reg_write(ADDR_LANE_MAP_HI, swapped[63:32]);
+    wait_sent(next_index + 100);
+    apply_map(0);
+    wait_sent(next_index + 300);
+    check_registers();
+
+    // a second apply while the first still crosses, then a map that repeats a lane
+    set_map(64'h0123_4567_89AB_CDEF);
+    reg_write(ADDR_LANE_MAP_LO, 32'h5555_5555);
+    apply_map(0);
+    wait_sent(next_index + 300);
+    reg_expect(ADDR_LANE_MAP_APPLY, 32'h0, "LANE_MAP_APPLY after the crossings");
+    check_registers();
+    set_map(LANE_MAP_DEFAULT);
+    wait_sent(next_index + 200);
+    check_counts(1'b0, 1'b0);
+  endtask
+
+  // RUN: TABLE
+  task automatic run_table();
+    int frame;
+    tx_period = 1.215;
+    load_vectors();
+    table_plan[2 * 256 + 6] = 64'hFF11_8022_3344_5566;
+    table_plan[0 * 256 + 4] = 64'h00A0_00A1_A2A3_A4A5;
+    start_up();
+    program_setting(20);
+    start_source(32'h789A_BCDE, SOURCE_FULL);
+
+    // readback, and byte strobes on an entry no frame uses here
+    table_write(2, 40, 1'b0, 32'h1122_3344, 4'hF, 0);
+    table_write(2, 40, 1'b0, 32'hAABB_CCDD, 4'b0101, 0);
+    table_write(2, 40, 1'b1, 32'h5566_7788, 4'b1000, 0);
+    table_read(2, 40, 1'b0, 0);
+    table_read(2, 40, 1'b1, 0);
+    for (int slice = 0; slice < SLICES; slice++)
+      table_read(slice, 5, 1'b0, 0);
+
+    // host reads across a prefetch
+    frame = model_frame + 1;
+    wait_frame_word(frame, PREFETCH_WORD - 40);
+    for (int i = 0; i < 8; i++)
+      table_read(i % SLICES, 40 + i % 2, i % 2, 0);
+
+    // host writes to the entry being read, before, across and after its prefetch
+    frame = model_frame + 1;
+    if (frame + 1 > 16)
+      fail("bench: the table run is late for its entries");
+    select_slice(1);
+    wait_frame_word(frame, PREFETCH_WORD - 200);
+    table_write(1, frame + 1, 1'b0, 32'h0011_0022, 4'hF, 0);
+    table_write(1, frame + 1, 1'b1, 32'h3344_5566, 4'hF, 0);
+    select_slice(3);
+    wait_frame_word(frame, PREFETCH_WORD - 30);
+    table_write(3, frame + 1, 1'b0, 32'h0077_0088, 4'hF, 0);
+    select_slice(0);
+    wait_frame_word(frame, PREFETCH_WORD + 120);
+    table_write(0, frame + 1, 1'b1, 32'h9999_9999, 4'hF, 0);
+    table_read(0, frame + 1, 1'b1, 0);
+
+    // oh_enable off for a frame and on again
+    frame = model_frame + 1;
+    wait_frame_word(frame, 100);
+    reg_write(ADDR_CONTROL, 32'h0);
+    wait_frame_word(frame + 1, 100);
+    reg_write(ADDR_CONTROL, 32'h1);
+    wait_sent((frame + 3) * FRAME_WORDS + 10);
+    check_registers();
+    check_counts(1'b0, 1'b0);
+  endtask
+
+  // RUN: SOF_ERRORS
+  task automatic run_sof_errors();
+    tx_period = 1.215;
+    start_up();
+    source_position = FRAME_WORDS - 37;
+    start_source(32'h89AB_CDEF, SOURCE_GAPS);
+    wait_frame_word(0, 400);
+    source_mode = SOURCE_FULL;
+    check_counts(1'b0, 1'b0);
+
+    // map_sof on word 100, then a word 0 without it
+    wait (source_position == 10);
+    source_sof_at = 100;
+    wait_frame_word(1, 200);
+    source_skip_sof = 1'b1;
+    wait_frame_word(2, 100);
+    #(STATUS_AGE_NS);
+    check_counts(1'b1, 1'b0);
+    reg_expect(ADDR_SOF_ERROR_COUNT, 32'd2, "SOF_ERROR_COUNT");
+    reg_write(ADDR_STATUS, 32'h1 << STATUS_SOF_ERROR);
+    check_counts(1'b0, 1'b0);
+
+    // underflow, the mapper stops until the lanes run dry
+    wait_sent(2 * FRAME_WORDS + 100);
+    source_mode = SOURCE_OFF;
+    wait (!lanes_sending);
+    wait_core_cycles(50);
+    source_mode = SOURCE_FULL;
+    wait_sent(next_index + 200);
+    #(STATUS_AGE_NS);
+    if (underflows_seen != 1)
+      fail($sformatf("%0d underflows seen, expected 1", underflows_seen));
+    check_counts(1'b0, 1'b1);
+    reg_write(ADDR_STATUS, 32'h1 << STATUS_UNDERFLOW);
+    check_counts(1'b0, 1'b0);
+    reg_expect(ADDR_SOF_ERROR_COUNT, 32'd2, "SOF_ERROR_COUNT at the end");
+  endtask
+
+  // RUN: MULTIFRAME
+  task automatic run_multiframe();
+    tx_period = 1.005;
+    watchdog_ns = 320000.0;
+    start_up();
+    start_source(32'h9ABC_DEF0, SOURCE_FULL);
+
+    // entries around the MFAS wrap, then oh_enable for the last frames
+    wait_frame_word(200, 0);
+    queue_entries(250, 259);
+    apb_flush();
+    wait_frame_word(249, 100);
+    reg_write(ADDR_CONTROL, 32'h1);
+    wait_frame_word(255, 300);
+    check_counts(1'b0, 1'b0);
+    wait_sent(258 * FRAME_WORDS + 8);
+    check_registers();
+    check_counts(1'b0, 1'b0);
+    if (underflows_seen != 0)
+      fail("underflow in the multiframe run");
+  endtask
+
+  // Each run is a process of its own, so that Verilator compiles it as a function of its own.
+  bit run_started = 1'b0;
+  bit run_finished = 1'b0;
+
+  initial begin
+    wait (run_started);
+    if (test_name == "workload") begin
+      run_workload();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "burst") begin
+      run_burst();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_core") begin
+      run_reset_core();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_tx") begin
+      run_reset_tx();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_apb") begin
+      run_reset_apb();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_edges") begin
+      run_reset_edges();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_access") begin
+      run_reset_access();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "lane_swap") begin
+      run_lane_swap();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "table") begin
+      run_table();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "sof_errors") begin
+      run_sof_errors();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "multiframe") begin
+      run_multiframe();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    string known;
+    known = " workload burst reset_core reset_tx reset_apb reset_edges reset_access lane_swap table sof_errors multiframe ";
+    wait (run_started);
+    if (!string_has(known, {" ", test_name, " "})) begin
+      fail($sformatf("unknown run %s", test_name));
+      finish_run();
+    end
+  end
+
+  function automatic bit string_has(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.0;
+    trace_apb = $test$plusargs("trace_apb");
+    build_keystream();
+
+    run_started = 1'b1;
+    wait (run_finished);
+
+    if (words_checked == 0)
+      fail("no lane word was checked");
+    if (pt_checked == 0)
+      fail("the pass-through was not checked");
+    $display("run %s: %0d words taken, %0d lane words and %0d pass-through cycles checked, %0d lane starts, %0.0f ns",
+             test_name, words_taken, words_checked, pt_checked, restarts, $realtime);
+    finish_run();
+  end
+
+endmodule
