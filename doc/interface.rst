@@ -104,7 +104,7 @@ A logical lane is a stream of 32-bit lane words. An increment becomes four lane 
 
 Physical lane p is ``tx_data[32p+31:32p]``, and carries logical lane ``ACTIVE_MAP[4p+3:4p]``. Every lane sends one lane word in every clk_tx cycle. All 16 logical lanes move together: in a clk_tx cycle every physical lane sends the lane word of the same index in its logical lane's stream, or every lane sends zero.
 
-The lanes send zeros after reset until the emptiest lane group holds 32 entries (lane words), and then send in every cycle. If a group runs empty while sending, every lane sends zeros from that cycle on, UNDERFLOW_COUNT is incremented, STATUS.underflow is set, and sending resumes when the emptiest group holds 32 entries again. No lane word is lost or repeated by an underflow.
+The lanes send zeros after reset until the emptiest lane group holds 32 entries (lane words), and then send in every cycle. If a group runs empty while sending, every lane sends zeros from that cycle on, UNDERFLOW_COUNT is incremented, STATUS.underflow is set, and sending resumes when the emptiest group holds 32 entries again. No lane word is lost or repeated by an underflow. Zeros sent because of a core or lane reset are not an underflow, apart from the one case given under Resets.
 
 The buffer holds 128 lane words per logical lane. The mark of 96 entries leaves room for every word already committed when map_ready falls, so the buffer never overflows while the mapper obeys map_ready. A word taken while map_ready is low cannot happen at the port, since a transfer needs map_ready high.
 
@@ -128,7 +128,7 @@ Address  Register        Access Reset        Fields
 0x008    STATUS          mixed  0x00000000   [0] sof_error W1C, [1] underflow W1C, [2] aligned RO,
                                              [3] core_in_reset RO, [4] tx_in_reset RO,
                                              [5] apply_busy RO
-0x00C    FRAME_COUNT     RO     0x00000000   frames started since alignment, wraps
+0x00C    FRAME_COUNT     RO     0x00000000   frames whose word 0 was taken, wraps
 0x010    SOF_ERROR_COUNT RO     0x00000000   [15:0] framing errors since core reset, saturates
 0x014    UNDERFLOW_COUNT RO     0x00000000   [15:0] underflows since lane reset, saturates
 0x020    LANE_MAP_LO     RW     0x76543210   [4p+3:4p] logical lane for physical lane p, p = 0 to 7
@@ -140,9 +140,9 @@ Address  Register        Access Reset        Fields
 0x800    TABLE window    RW     undefined    entry e at 0x800 + 8e: +0 bits [63:32], +4 bits [31:0]
 ======== =============== ====== ============ ======================================================
 
-CONTROL.oh_enable, the active lane map and TABLE_SLICE take effect in clk_core and clk_tx through copies that the register file sends across. STATUS, FRAME_COUNT, SOF_ERROR_COUNT and UNDERFLOW_COUNT are copies sent from clk_core and clk_tx, renewed continually. A count or a status bit is at most 16 clk_apb cycles old. While the far side is in reset, as seen in clk_apb, its counts read 0. A sticky bit (sof_error, underflow) is set when a new copy of its count is larger than the one before, and is cleared by writing 1. A reset of the count's own domain sets the count to 0 and does not set the sticky bit. After rst_apb_n the first copy only loads the count and sets no sticky bit.
+CONTROL.oh_enable and the active lane map take effect in clk_core and clk_tx through copies that the register file sends across. A CONTROL write is in force in clk_core within 20 clk_apb cycles after its transfer ends, and a frame whose word 0 is taken inside that window may use either value. After a reset of either side, the copy is sent again and is in force within 40 clk_apb cycles after the later of the two resets ends. Until then the far side uses the default. STATUS, FRAME_COUNT, SOF_ERROR_COUNT and UNDERFLOW_COUNT are copies sent from clk_core and clk_tx, renewed continually. A count or a status bit is at most 16 clk_apb cycles old. While the far side is in reset, as seen in clk_apb, its counts read 0. A sticky bit (sof_error, underflow) is set when a new copy of its count is larger than the one before, and is cleared by writing 1. A reset of the count's own domain sets the count to 0 and does not set the sticky bit. After rst_apb_n the first copy only loads the count and sets no sticky bit.
 
-The lane map is written to LANE_MAP_LO and LANE_MAP_HI and is in force only after a write of 1 to LANE_MAP_APPLY, which copies both halves to ACTIVE_MAP_LO and ACTIVE_MAP_HI and sends the 64-bit map to clk_tx as one word. The lanes switch between two clk_tx cycles, so no lane ever carries a mix of the two maps, and the map is in force within 16 clk_apb cycles. The map may repeat logical lanes.
+The lane map is written to LANE_MAP_LO and LANE_MAP_HI and is in force only after a write of 1 to LANE_MAP_APPLY, which copies both halves to ACTIVE_MAP_LO and ACTIVE_MAP_HI and sends the 64-bit map to clk_tx as one word. The lanes switch between two clk_tx cycles, so no lane ever carries a mix of the two maps, and the map is in force at the pins within 16 clk_apb cycles after the apply's transfer ends. The map may repeat logical lanes.
 
 A table window access reads or writes one half of entry e of the table of slice TABLE_SLICE, with apb_pstrb selecting bytes. At +0, apb_pwdata[31:24] is table byte 0 and apb_pwdata[7:0] is table byte 3. At +4 the same bytes are table bytes 4 and 7. The access holds apb_pready low until clk_core has carried it out, typically 4 to 8 clk_apb cycles.
 
@@ -185,7 +185,7 @@ rst_tx_n alone
    The read side, the lane outputs and the tx copy of the lane map clear, and UNDERFLOW_COUNT returns to 0. The core holds map_ready low and clears the write pointers and the staging. Words that were in the buffer or the pipeline are lost. After the exchange the core takes words again at the word of the frame where it stopped, and writes the buffer again from the first word whose index in the frame is a multiple of 4, so up to 3 more words are lost. From that word on every phase group has received the same number of increments, so the lanes restart together. The lane map in force is sent again, and the lanes start at 32 entries.
 
 rst_apb_n alone
-   Every register returns to its reset value, and CONTROL and the active lane map are sent to clk_core and clk_tx, so that what is read back is what is in force. The table contents keep their values. Traffic continues, with the defaults in force once they arrive.
+   Every register returns to its reset value, and CONTROL and the active lane map are sent to clk_core and clk_tx, so that what is read back is what is in force. FRAME_COUNT, SOF_ERROR_COUNT, UNDERFLOW_COUNT and STATUS.aligned read their reset values in the first two clk_apb cycles after rst_apb_n rises, and are renewed from the far side after that. The table contents keep their values. Traffic continues, with the defaults in force once they arrive.
 
 The exchange
    The two sides of the lane buffer, and each side of a register copy, clear their half when they see the other side's reset state and hold it clear until they have seen that state rise and fall. A reset pulse of any width, on either side, therefore leaves both halves empty and in step. After any reset, each logical lane's stream resumes as an unbroken part of its own sequence, with no lane word lost or repeated after the first one sent.
