@@ -207,10 +207,10 @@ Basis                        Cells      Cells um2  Core um2   W x H (um)
 ============================ ========== ========== ========== ============
 plan estimate                48,000     7,000      23,185     170 x 136
 count of the listed units    35,000     6,400      22,031     166 x 133
-first synthesis              see runs/  see runs/  see runs/  see runs/
+first synthesis (r01)        40,378     6,449      22,241     166.8 x 133.4
 ============================ ========== ========== ========== ============
 
-The first synthesis sets the outline. If LANE_STAGE_DEPTH cannot bring the count near 48,000, we correct the planned size rather than pad the design.
+The first synthesis sets the outline. It gave 40,378 cells at depth 2 and 34,820 at depth 1 (run r01), so depth 2 comes nearest the estimate and the outline is the smaller one. We correct the planned size to it rather than pad the design.
 
 From west to east the fixed widths are the west strip (at least 14 um), the tables (33.4 um), two regfile pairs (33.4 um) and the channel between them (at least 14 um), 95 um in all. That leaves 75 um at the plan estimate, and 71 um at the smaller outline, for the middle band and the east strip. Between the macro rows there are 52 um of height at the tables and 69 um at the regfiles (49 and 66 um at the smaller outline).
 
@@ -305,5 +305,5 @@ The static drop may be at most 3% of the supply on each rail, which is 21 mV of 
 Open items
 ----------
 
-- clk_tx period. The specification's limit lists 1.216 ns, while this plan and its review fix 1.215 ns. We time at 1.215 ns, which is stricter and meets the limit. The difference is recorded as a pending note for the owner of the specification.
-- Planned size. The specification's planned size is ``cells = 96000``, twice the requirements' estimate of 48,000 placed cells, which apparently counts both instances in the processor. The size check only bounds the synthesized count from above (at 1.5 times the setting, 144,000 cells), so it is looser than the requirements. This is recorded as pending as well.
+- clk_tx period. The specification's limit lists 1.216 ns, while this plan and its review fix 1.215 ns. We time at 1.215 ns, which is stricter and meets the limit. Nothing fails on it, so it has no row in signoff/pending. The difference is left for the owner of the specification's limits to settle.
+- Planned size. The specification's planned size is ``cells = 96000``, twice the requirements' estimate of 48,000 placed cells, which apparently counts both instances in the processor. The size check only bounds the synthesized count from above (at 1.5 times the setting, 144,000 cells), so it is looser than the requirements. It fails nothing either and is left with the owner of the limits. We hold the count to the requirements' estimate in the run records.
