@@ -51,7 +51,8 @@
       "+test=lane_swap",
       "+test=table",
       "+test=sof_errors",
-      "+test=multiframe"
+      "+test=multiframe",
+      "+test=underflow"
     ]
   },
   "spec": "doc/interface.rst",

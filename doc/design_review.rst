@@ -63,4 +63,4 @@ The plan was reviewed once before design work, from the requirements and the pla
      - The bands are placed by distance from the inner edges of the macros. The first synthesis sets the outline, and if LANE_STAGE_DEPTH cannot bring the count near 48,000 the planned size is corrected rather than the design padded.
      - The first synthesis record in runs/ (r01: 40,378 cells at depth 2, 34,820 at depth 1, core 166.75 x 133.38 um) and the picture of the placed design (r02).
 
-The reviewers found no fault in the word format and slice order, the FAS, MFAS, LLM and BIP-8 positions, the striping gaps and staging backlog, the lane pairs in each macro, the macro and core areas, the port and pass-through budgets, the ready round trip against the high-water mark, the edge pin counts, the hold-fix estimate or the clk_core insertion delay. Of the other bench runs, test=multiframe covers BIP-8 across frames and the MFAS wrap, test=sof_errors covers framing errors, and test=table covers host table accesses against the prefetch. All three pass at both depths (commit 6f0aa81).
+The reviewers found no fault in the word format and slice order, the FAS, MFAS, LLM and BIP-8 positions, the striping gaps and staging backlog, the lane pairs in each macro, the macro and core areas, the port and pass-through budgets, the ready round trip against the high-water mark, the edge pin counts, the hold-fix estimate or the clk_core insertion delay. Of the other bench runs, test=multiframe covers BIP-8 across frames and the MFAS wrap, test=sof_errors covers framing errors, and test=table covers host table accesses against the prefetch. All three pass at both depths (commit 6f0aa81). A twelfth run, test=underflow, starves the buffer with each phase group in turn as the emptiest and checks the restart at 32 entries.

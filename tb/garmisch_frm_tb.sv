@@ -11,6 +11,7 @@ module garmisch_frm_tb;
   localparam real STATUS_AGE_NS  = 200.0;   // copy age of 16 clk_apb cycles, and the read
   localparam real RESEND_NS      = 400.0;   // far-side copy sent again after a reset
   localparam real CONTROL_NS     = 200.0;   // CONTROL copy reaching clk_core
+  localparam real SETTLE_NS      = 40.0;    // a taken word reaches the read side of the lane buffer
   localparam real NEVER          = 1.0e12;
 
   localparam int SOURCE_OFF  = 0;
@@ -326,7 +327,13 @@ module garmisch_frm_tb;
   int          source_sof_at = -1;        // map_sof on this word position, once
   bit          source_skip_sof = 1'b0;     // next word 0 without map_sof
   bit          source_restart = 1'b0;      // start a new frame at the next word
+  bit          source_hold = 1'b0;         // offer nothing until cleared
+  bit          source_starve = 1'b0;       // hold once one group alone is emptiest, in a new position
+  bit          starved [GROUPS][4];        // group, and its pointer in increments mod 4
+  int          starved_group = 0;
+  int          source_stop_fill = -1;      // hold once every lane has this many lane words unsent
   bit          offered_real = 1'b0;
+  real         last_take_time = 0.0;
 
   function automatic void source_next();
     for (int i = 0; i < 16; i++) begin
@@ -348,7 +355,9 @@ module garmisch_frm_tb;
       source_position = 0;
       source_restart = 1'b0;
     end
-    if (source_mode == SOURCE_OFF || (source_mode == SOURCE_GAPS && $urandom_range(7) == 0)) begin
+    if (source_stop_reached())
+      source_hold = 1'b1;
+    if (source_mode == SOURCE_OFF || source_hold || (source_mode == SOURCE_GAPS && $urandom_range(7) == 0)) begin
       map_valid    <= 1'b0;
       map_data     <= random_word();
       map_sof      <= 1'($urandom());
@@ -611,6 +620,35 @@ module garmisch_frm_tb;
     return least;
   endfunction
 
+  function automatic int lane_pushed(input int lane);
+    return lane_front[lane] + lane_words[lane].size();
+  endfunction
+
+  // Lane g is in phase group g, and its count since the pointers cleared is the group's write pointer.
+  // Within frame f only group (f + 3) mod 4 can be the single emptiest one.
+  function automatic bit source_stop_reached();
+    if (source_starve) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        int  position = (lane_pushed(group) / 4) % 4;
+        bit  alone = 1'b1;
+        for (int other = 0; other < GROUPS; other++)
+          if (other != group && lane_pushed(other) <= lane_pushed(group))
+            alone = 1'b0;
+        if (alone && !starved[group][position]) begin
+          starved[group][position] = 1'b1;
+          starved_group = group;
+          source_starve = 1'b0;
+          return 1'b1;
+        end
+      end
+    end
+    if (source_stop_fill >= 0 && pushed_least() - next_index >= source_stop_fill) begin
+      source_stop_fill = -1;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic bit cycle_matches(input logic [511:0] data, input logic [63:0] lane_map, input int index);
     for (int p = 0; p < LANES; p++)
       if (!lane_word_ok(int'(lane_map[4 * p +: 4]), index, data[32 * p +: 32]))
@@ -706,6 +744,11 @@ module garmisch_frm_tb;
         if (!core_reset_pending && !tx_reset_pending) begin
           underflows_seen++;
           note(HISTORY_UNDERFLOWS, underflows_seen);
+          // Once the mapper has been quiet for longer than the write path takes, every word
+          // taken is in the buffer, so the lanes may stop only when the emptiest lane is drained.
+          if ($realtime - last_take_time > SETTLE_NS && next_index < pushed_least())
+            fail($sformatf("the lanes stop at lane word %0d with %0d lane words still to send in the emptiest lane",
+                           next_index, pushed_least() - next_index));
         end
       end
 
@@ -864,6 +907,7 @@ module garmisch_frm_tb;
         tx_limit_state = 3;
       end
       words_taken++;
+      last_take_time = $realtime;
       last_take_ended_frame = model_aligned && model_position == FRAME_WORDS - 1;
       if (last_take_ended_frame && !mark_seen)
         boundaries_before_mark++;
@@ -1564,6 +1608,32 @@ module garmisch_frm_tb;
     wait_sent(FRAME_WORDS + 200);
     check_registers();
     check_counts(1'b0, 1'b0);
+
+    // test mode with scan_en low, traffic must carry on
+    #0.37;
+    test_mode = 1'b1;
+    wait_core_cycles(400);
+    if (!lanes_sending || map_ready !== 1'b1)
+      fail("traffic stops when test_mode rises with every reset pin high");
+    check_counts(1'b0, 1'b0);
+
+    // each reset in test mode, taken from its pin
+    #0.41;
+    pulse(0, 3.0);
+    source_restart = 1'b1;
+    wait_frame_word(0, 300);
+    wait_sent(200);
+    #0.23;
+    pulse(1, 4.0);
+    wait (!tx_reset_pending);
+    wait_sent(next_index + 200);
+    #0.19;
+    pulse(2, 15.0);
+    check_registers();
+    check_counts(1'b0, 1'b0);
+    test_mode = 1'b0;
+    wait_sent(next_index + 200);
+    check_registers();
     if (underflows_seen != 0)
       fail("a core reset was counted as an underflow by the lanes");
   endtask
@@ -1602,8 +1672,20 @@ module garmisch_frm_tb;
     wait_sent(next_index + 300);
     check_registers();
     check_counts(1'b0, 1'b0);
-    if (restarts != 4)
-      fail($sformatf("the lanes started %0d times, expected 4", restarts));
+
+    // the count and the sticky bit work again after the lane reset
+    source_mode = SOURCE_OFF;
+    wait (!lanes_sending);
+    wait_core_cycles(50);
+    source_mode = SOURCE_FULL;
+    wait_sent(next_index + 200);
+    #(STATUS_AGE_NS);
+    check_counts(1'b0, 1'b1);
+    reg_expect(ADDR_UNDERFLOW_COUNT, 32'd1, "UNDERFLOW_COUNT after the lane reset");
+    reg_write(ADDR_STATUS, 32'h1 << STATUS_UNDERFLOW);
+    check_counts(1'b0, 1'b0);
+    if (restarts != 5)
+      fail($sformatf("the lanes started %0d times, expected 5", restarts));
   endtask
 
   // RUN: RESET_APB
@@ -1812,6 +1894,27 @@ module garmisch_frm_tb;
     check_registers();
     wait_sent(next_index + 300);
     check_counts(1'b0, 1'b0);
+
+    // The copies from clk_core must read their reset values before the first renewal, so the
+    // reads below start at the first clk_apb edge after the reset, like the ID read above.
+    if (frames_started == 0)
+      fail("bench: no frame was counted before the APB resets");
+    apb_reset_then_expect(ADDR_FRAME_COUNT, 32'h0, "FRAME_COUNT in the first transfer after the APB reset");
+    wait_sent(next_index + 100);
+    apb_reset_then_expect(ADDR_STATUS, 32'h0, "STATUS in the first transfer after the APB reset");
+    check_registers();
+    wait_sent(next_index + 100);
+    check_counts(1'b0, 1'b0);
+  endtask
+
+  task automatic apb_reset_then_expect(input logic [11:0] address, input logic [31:0] wanted, input string name);
+    @(posedge clk_apb);
+    #1.3;
+    pulse(2, 3.0 * apb_period);
+    @(posedge clk_apb);
+    apb_last_edge = $realtime;
+    #(APB_DRIVE_NS);
+    reg_expect(address, wanted, name);
   endtask
 
   // RUN: LANE_SWAP
@@ -1941,6 +2044,91 @@ module garmisch_frm_tb;
     reg_expect(ADDR_SOF_ERROR_COUNT, 32'd2, "SOF_ERROR_COUNT at the end");
   endtask
 
+  // RUN: UNDERFLOW
+  task automatic wait_source_held();
+    for (int cycles = 0; !source_hold; cycles++) begin
+      if (cycles == 8000) begin
+        fail("bench: the source never reached its stopping point");
+        source_hold = 1'b1;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_lanes_idle();
+    while (lanes_sending)
+      @(posedge clk_tx);
+  endtask
+
+  // The mapper stops with each phase group in turn the only emptiest one, at each pointer
+  // position mod 16 and from a full and a nearly empty buffer. It then refills to 28 and
+  // to 32 lane words, so that both sides of the start threshold are seen with the mapper quiet.
+  task automatic run_underflow();
+    int  episodes = 0;
+    int  starts;
+    bit  started;
+    bit  all_starved = 1'b0;
+    tx_period = 1.215;
+    watchdog_ns = 60000.0;
+    foreach (starved[group, position])
+      starved[group][position] = 1'b0;
+    start_up();
+    start_source(32'hA5C3_0F17, SOURCE_FULL);
+
+    while (!all_starved) begin
+      source_hold = 1'b0;
+      if (episodes % 3 == 0) begin
+        while (!lanes_sending || pushed_least() - next_index < HIGH_WATER_MARK - 8)
+          @(posedge clk_core);
+      end else begin
+        wait_sent(next_index + 8);
+      end
+
+      // starve one group
+      source_starve = 1'b1;
+      wait_source_held();
+      wait_lanes_idle();
+      $display("underflow: group %0d alone emptiest at lane word %0d", starved_group, next_index);
+
+      // just below the start threshold
+      starts = restarts;
+      source_stop_fill = START_THRESHOLD - 4;
+      source_hold = 1'b0;
+      wait_source_held();
+      #150;
+      if (restarts != starts)
+        fail($sformatf("the lanes start with %0d lane words in the emptiest lane", START_THRESHOLD - 4));
+
+      // at the threshold
+      source_stop_fill = START_THRESHOLD;
+      source_hold = 1'b0;
+      wait_source_held();
+      started = 1'b0;
+      for (int cycles = 0; cycles < 100 && !started; cycles++) begin
+        @(posedge clk_tx);
+        started = restarts != starts;
+      end
+      if (!started)
+        fail($sformatf("the lanes stay idle with %0d lane words in every lane", START_THRESHOLD));
+      wait_lanes_idle();
+
+      episodes++;
+      all_starved = 1'b1;
+      foreach (starved[group, position])
+        all_starved &= starved[group][position];
+    end
+
+    source_hold = 1'b0;
+    wait_sent(next_index + 200);
+    #(STATUS_AGE_NS);
+    if (underflows_seen != 2 * episodes)
+      fail($sformatf("%0d underflows seen in %0d episodes, expected two each", underflows_seen, episodes));
+    check_counts(1'b0, 1'b1);
+    reg_write(ADDR_STATUS, 32'h1 << STATUS_UNDERFLOW);
+    check_counts(1'b0, 1'b0);
+    reg_expect(ADDR_UNDERFLOW_COUNT, 32'(2 * episodes), "UNDERFLOW_COUNT after the starved episodes");
+  endtask
+
   // RUN: MULTIFRAME
   task automatic run_multiframe();
     tx_period = 1.005;
@@ -2056,8 +2244,16 @@ module garmisch_frm_tb;
   end
 
   initial begin
+    wait (run_started);
+    if (test_name == "underflow") begin
+      run_underflow();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
     string known;
-    known = " workload burst reset_core reset_tx reset_apb reset_edges reset_access lane_swap table sof_errors multiframe ";
+    known = " workload burst reset_core reset_tx reset_apb reset_edges reset_access lane_swap table sof_errors multiframe underflow ";
     wait (run_started);
     if (!string_has(known, {" ", test_name, " "})) begin
       fail($sformatf("unknown run %s", test_name));
