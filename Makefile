@@ -19,7 +19,7 @@ RTL_INC      = $(call design_field,inc)
 STAGE    := flow/stage.sh
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: flow libs synth scan floorplan pdn place check-floorplan test-floorplan-check clean-flow
+.PHONY: flow libs synth scan floorplan pdn place check-floorplan test-floorplan-check test-flow-checks clean-flow
 
 flow: place
 
@@ -71,6 +71,63 @@ place: pdn
 	    flow/config.tcl flow/place.tcl flow/scan_stitch.tcl flow/timing_report.tcl -- \
 	    env QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(OUT)/logs/5_place.log flow/place.tcl
 
+# CLOCK TREE
+.PHONY: cts route final views
+
+cts: place
+	$(STAGE) cts $(OUT)/6_1_cts.odb $(OUT)/hash $(OUT)/5_place.odb $(SDC_FILES) \
+	    flow/config.tcl flow/backend.tcl flow/cts.tcl -- \
+	    $(OPENROAD) -log $(OUT)/logs/6_1_cts.log flow/cts.tcl
+	$(STAGE) cts_shift $(OUT)/6_2_cts_shift.odb $(OUT)/hash $(OUT)/6_1_cts.odb constraints/garmisch_frm_shift.sdc \
+	    flow/config.tcl flow/backend.tcl flow/cts_shift.tcl -- \
+	    $(OPENROAD) -log $(OUT)/logs/6_2_cts_shift.log flow/cts_shift.tcl
+
+# ROUTING
+route: cts
+	$(STAGE) route $(OUT)/6_4_route.odb $(OUT)/hash $(OUT)/6_2_cts_shift.odb $(SDC_FILES) \
+	    flow/config.tcl flow/backend.tcl flow/route.tcl -- \
+	    $(OPENROAD) -log $(OUT)/logs/6_4_route.log flow/route.tcl
+
+# FINAL LAYOUT
+# KLayout reads the LEF paths of its technology file relative to the DEF, so
+# the run-time copy is made for the build folder. A fakeregfile ships no GDS.
+ASAP7_GDS := $(foreach tag,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+KLAYOUT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(foreach tag,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+    $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+
+final: route
+	$(STAGE) final $(OUT)/6_final.odb $(OUT)/hash $(OUT)/6_4_route.odb $(SDC_FILES) \
+	    flow/config.tcl flow/backend.tcl flow/finish.tcl -- \
+	    env QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(OUT)/logs/6_final.log flow/finish.tcl
+	@mkdir -p $(OUT)/objects
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	    --output $(OUT)/objects/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(OUT)
+	$(STAGE) gds $(OUT)/6_final.gds $(OUT)/hash $(OUT)/6_final.def $(OUT)/objects/klayout.lyt -- \
+	    env 'GDS_ALLOW_EMPTY=fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(OUT)/6_final.def \
+	    -rd in_files="$(ASAP7_GDS)" -rd seal_file= -rd out_file=$(OUT)/6_final.gds \
+	    -rd tech_file=$(OUT)/objects/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py
+
+# HAND-OFF VIEWS
+# Each timing view is written in a session with one corner, because with
+# several loaded every view takes the slow clock-to-output.
+VIEW_CORNERS := SS TT FF
+
+views: final
+	@mkdir -p $(OUT)/views
+	cp $(OUT)/6_final.v $(OUT)/views/$(DESIGN).v
+	for mode in func shift; do \
+	    VIEW_MODE=$$mode $(STAGE) sdc_$$mode $(OUT)/views/$(DESIGN)_$$mode.sdc $(OUT)/hash $(OUT)/6_final.odb \
+	        constraints/garmisch_frm_$$mode.sdc flow/config.tcl flow/backend.tcl flow/views_mode.tcl -- \
+	        $(OPENROAD) -log $(OUT)/logs/7_views_$$mode.log flow/views_mode.tcl || exit 1; \
+	done
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner $(STAGE) lib_$$corner $(OUT)/views/$(DESIGN)_$$corner.lib $(OUT)/hash $(OUT)/6_final.odb \
+	        $(OUT)/objects/$(DESIGN)_func_model.sdc flow/config.tcl flow/backend.tcl flow/views.tcl -- \
+	        $(OPENROAD) -log $(OUT)/logs/7_views_$$corner.log flow/views.tcl || exit 1; \
+	done
+
 # FLOORPLAN CHECK
 check-floorplan: place
 	$(OPENROAD) -log $(OUT)/logs/check_floorplan.log scripts/check_floorplan.tcl
@@ -87,6 +144,25 @@ test-floorplan-check: place
 	    { echo "floorplan check failed without naming the orientation"; exit 1; }
 	@echo "floorplan check fails on a flipped macro, as it must"
 
+# FLOW CHECKS
+# Each of the flow's own stops must fail on a bad input: a constraint that
+# matches nothing, an unconstrained endpoint, an overlapping macro and an
+# unconnected supply pin.
+FLOW_FAULTS := unmatched_constraint:match.nothing unconstrained_endpoint:unconstrained.endpoints \
+               overlapping_macro:overlaps unconnected_supply:supply.pins.are.unconnected
+
+test-flow-checks: place
+	@mkdir -p $(OUT)/tests
+	@for fault in $(FLOW_FAULTS); do \
+	    name=$${fault%%:*}; message=$$(echo $${fault#*:} | tr . ' '); \
+	    if $(OPENROAD) tests/cases/$$name.tcl > $(OUT)/logs/test_$$name.log 2>&1; then \
+	        echo "flow check passed a bad input: $$name"; exit 1; \
+	    fi; \
+	    grep -q "$$message" $(OUT)/logs/test_$$name.log || \
+	        { echo "flow check failed on $$name without saying '$$message'"; exit 1; }; \
+	    echo "flow check fails on $$name, as it must"; \
+	done
+
 clean-flow:
 	rm -rf $(OUT)
 
@@ -99,7 +175,7 @@ CI_CHECKS      ?= lock,design,bench,mutants
 
 .PHONY: ci ci-function ci-early
 
-ci: ci-function place ci-early check-floorplan test-floorplan-check
+ci: ci-function place ci-early check-floorplan test-floorplan-check test-flow-checks
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_function

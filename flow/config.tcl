@@ -49,6 +49,47 @@ proc unconnected_supplies {block} {
     return $count
 }
 
+# Macros inside the core, on the placement grid and apart.
+proc macro_faults {block site_width row_height} {
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set faults {}
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        if {([$box xMin] - [$core xMin]) % round($site_width * $dbu) || ([$box yMin] - [$core yMin]) % round($row_height * $dbu)} {
+            lappend faults "$name is off the placement grid"
+        }
+        foreach other $boxes {
+            lassign $other other_name x0 y0 x1 y1
+            if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+                lappend faults "$name overlaps $other_name"
+            }
+        }
+        lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $faults
+}
+
+# A constraint that matches nothing stops the flow.
+proc read_constraints {path} {
+    utl::redirectStringBegin
+    read_sdc $path
+    set messages [utl::redirectStringEnd]
+    puts -nonewline $messages
+    set unmatched [regexp -all -line {not found|matches no} $messages]
+    if {$unmatched} {
+        error "$unmatched constraints of $path match nothing"
+    }
+}
+
 # FLOORPLAN
 set core_utilization 0.52
 set core_aspect 1.25

@@ -117,27 +117,12 @@ foreach entry $regfiles spot $regfile_spots {
     incr index
 }
 
-# Macros inside the core, on the placement grid and apart.
-set macro_boxes {}
 foreach entry [concat $tables $regfiles] {
-    set inst [lindex $entry 1]
-    $inst setPlacementStatus FIRM
-    set box [$inst getBBox]
-    set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    set core [$block getCoreArea]
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-        error "[lindex $entry 0] lies outside the core"
-    }
-    if {([$box xMin] - [$core xMin]) % round($site_width * $dbu) || ([$box yMin] - [$core yMin]) % round($row_height * $dbu)} {
-        error "[lindex $entry 0] is off the placement grid"
-    }
-    foreach other $macro_boxes {
-        lassign $other other_name x0 y0 x1 y1
-        if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
-            error "[lindex $entry 0] overlaps $other_name"
-        }
-    }
-    lappend macro_boxes [concat [lindex $entry 0] $bounds]
+    [lindex $entry 1] setPlacementStatus FIRM
+}
+set faults [macro_faults $block $site_width $row_height]
+if {[llength $faults]} {
+    error [join $faults "\n"]
 }
 
 # CHANNEL BLOCKAGES

@@ -11,15 +11,7 @@ set dbu [$block getDbUnitsPerMicron]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICG* DHL* DLL*}
 
 # CONSTRAINTS
-# A constraint that matches nothing stops the flow.
-utl::redirectStringBegin
-read_sdc constraints/garmisch_frm_flow.sdc
-set sdc_messages [utl::redirectStringEnd]
-puts -nonewline $sdc_messages
-set unmatched [regexp -all -line {not found|matches no} $sdc_messages]
-if {$unmatched} {
-    error "$unmatched constraints match nothing"
-}
+read_constraints constraints/garmisch_frm_flow.sdc
 
 # PASS-THROUGH FLOPS
 # Each bit's first flop is the one its input pin reaches through at most a
