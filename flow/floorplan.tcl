@@ -117,8 +117,12 @@ foreach entry $regfiles spot $regfile_spots {
     incr index
 }
 
+set macro_boxes {}
 foreach entry [concat $tables $regfiles] {
-    [lindex $entry 1] setPlacementStatus FIRM
+    set inst [lindex $entry 1]
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    lappend macro_boxes [list [lindex $entry 0] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set faults [macro_faults $block $site_width $row_height]
 if {[llength $faults]} {
