@@ -3,12 +3,13 @@ design = "design.json"
 patience = 4
 
 [vars]
-final = "6_final"    # -D final=5_place judges the placed database while the back end runs
+out = "build/garmisch_frm"    # -D out=FOLDER judges another build of the same commit
+final = "6_final"             # -D final=5_place judges the placed database
 
 [files]
-synth = "build/garmisch_frm/1_synth.v"
-odb = "build/garmisch_frm/$final.odb"
-gds = "build/garmisch_frm/6_final.gds"
+synth = "$out/1_synth.v"
+odb = "$out/$final.odb"
+gds = "$out/6_final.gds"
 
 # MODES
 [[mode]]
