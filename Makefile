@@ -84,7 +84,7 @@ cts: place
 
 # ROUTING
 route: cts
-	$(STAGE) route $(OUT)/6_4_route.odb $(OUT)/hash $(OUT)/6_2_cts_shift.odb $(SDC_FILES) \
+	$(STAGE) route $(OUT)/6_5_fill.odb $(OUT)/hash $(OUT)/6_2_cts_shift.odb $(SDC_FILES) \
 	    flow/config.tcl flow/backend.tcl flow/route.tcl -- \
 	    $(OPENROAD) -log $(OUT)/logs/6_4_route.log flow/route.tcl
 
@@ -97,7 +97,7 @@ KLAYOUT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
     $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
 
 final: route
-	$(STAGE) final $(OUT)/6_final.odb $(OUT)/hash $(OUT)/6_4_route.odb $(SDC_FILES) \
+	$(STAGE) final $(OUT)/6_final.odb $(OUT)/hash $(OUT)/6_5_fill.odb $(SDC_FILES) \
 	    flow/config.tcl flow/backend.tcl flow/finish.tcl -- \
 	    env QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(OUT)/logs/6_final.log flow/finish.tcl
 	@mkdir -p $(OUT)/objects
@@ -168,6 +168,21 @@ clean-flow:
 
 # SIMULATION
 include tb/sim.mk
+
+# PROJECT CHECKS
+include scripts/checks.mk
+
+# SIGN-OFF
+# Every stage from a clean checkout to GDS and the hand-off views, the sign-off
+# command, then the project's own checks and simulations. All of them run, and
+# the target fails afterwards if one failed.
+.PHONY: signoff
+
+signoff: views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory project-checks check-floorplan xcheck sim-depth1 || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 SIGNOFF_CONFIG := signoff/garmisch_frm.toml

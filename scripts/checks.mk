@@ -1,0 +1,98 @@
+# PROJECT CHECKS
+CHECK_DB       ?= $(OUT)/6_final.odb
+FLOORPLAN_DB   ?= $(OUT)/3_floorplan.odb
+# The hand-off SPEF belongs to the final database only. Any other database is
+# extracted, or estimated when it is not routed.
+CHECK_SPEF     ?= $(if $(filter $(OUT)/6_final.odb,$(CHECK_DB)),$(OUT)/views/$(DESIGN).spef)
+HOLD_PATTERN   ?= hold*
+CHECK_THREADS  ?= 4
+CHECK_DIR      := $(OUT)/checks
+CHECK_OPENROAD := env THREADS=$(CHECK_THREADS) timeout 3600 openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
+CHECK_LINES    := grep -vE '^\[(INFO|WARNING)'
+CHECKS         := check-clocks check-hold-area check-vt check-utilization check-scan
+
+.PHONY: project-checks $(CHECKS) test-checks
+
+# Every check runs, and the target fails after the last one if any failed.
+project-checks:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "PROJECT CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "PROJECT CHECKS PASS"
+
+# CLOCK TREES
+check-clocks: libs
+	@mkdir -p $(CHECK_DIR)
+	@failed=0; \
+	for corner in SS TT FF; do \
+	    CORNER=$$corner CHECK_DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) \
+	        $(CHECK_OPENROAD) scripts/check_clocks.tcl > $(CHECK_DIR)/clocks_$$corner.log 2>&1 || failed=1; \
+	    $(CHECK_LINES) $(CHECK_DIR)/clocks_$$corner.log; \
+	done; \
+	exit $$failed
+
+# HOLD FIX
+check-hold-area: libs
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DB=$(CHECK_DB) HOLD_PATTERN='$(HOLD_PATTERN)' $(CHECK_OPENROAD) scripts/check_hold_area.tcl \
+	    > $(CHECK_DIR)/hold_area.log 2>&1; status=$$?; $(CHECK_LINES) $(CHECK_DIR)/hold_area.log; exit $$status
+
+# THRESHOLD VOLTAGE
+check-vt:
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DB=$(CHECK_DB) $(CHECK_OPENROAD) scripts/check_vt.tcl \
+	    > $(CHECK_DIR)/vt.log 2>&1; status=$$?; $(CHECK_LINES) $(CHECK_DIR)/vt.log; exit $$status
+
+# UTILIZATION
+check-utilization:
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DB=$(CHECK_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) $(CHECK_OPENROAD) scripts/check_utilization.tcl \
+	    > $(CHECK_DIR)/utilization.log 2>&1; status=$$?; $(CHECK_LINES) $(CHECK_DIR)/utilization.log; exit $$status
+
+# SCAN SHIFT
+check-scan: libs
+	@CHECK_THREADS=$(CHECK_THREADS) sh scripts/check_scan.sh $(CHECK_DB) $(CHECK_DIR)/scan
+
+# BAD INPUTS
+# Each check must fail on a doctored copy of the database and name the cause.
+# $(1) label, $(2) check command, $(3) log, $(4) line that names the cause
+CASE_DIR := $(CHECK_DIR)/cases
+
+define expect_failure
+	@if $(2) > $(3) 2>&1; then echo "$(1): the check passed a bad input"; exit 1; fi
+	@grep -E '$(4)' $(3) || { echo "$(1): the check failed without naming the cause, see $(3)"; exit 1; }
+	@echo "$(1): fails as it must"
+endef
+
+# $(1) case script, $(2) source database
+define make_case
+	@mkdir -p $(CASE_DIR)
+	@echo "case $(1)"
+	@SOURCE_DB=$(2) BAD_DB=$(CASE_DIR)/$(1).odb $(CHECK_OPENROAD) tests/cases/$(1).tcl > $(CASE_DIR)/$(1)_make.log 2>&1 \
+	    || { tail -5 $(CASE_DIR)/$(1)_make.log; exit 1; }
+endef
+
+test-checks: libs
+	$(call make_case,late_clock_sink,$(CHECK_DB))
+	$(call expect_failure,clock skew,env CORNER=TT CHECK_DB=$(CASE_DIR)/late_clock_sink.odb \
+	    $(CHECK_OPENROAD) scripts/check_clocks.tcl,$(CASE_DIR)/late_clock_sink.log,^FAIL skew clk_apb)
+	$(call make_case,added_hold_cells,$(CHECK_DB))
+	$(call expect_failure,hold-fix area,env CHECK_DB=$(CASE_DIR)/added_hold_cells.odb HOLD_PATTERN='$(HOLD_PATTERN)' \
+	    $(CHECK_OPENROAD) scripts/check_hold_area.tcl,$(CASE_DIR)/added_hold_cells.log,^FAIL hold-fix area)
+	$(call expect_failure,hold cells unnamed,env CHECK_DB=$(CHECK_DB) HOLD_PATTERN=no_such_cell* \
+	    $(CHECK_OPENROAD) scripts/check_hold_area.tcl,$(CASE_DIR)/unnamed_hold_cells.log,^FAIL no cell is named)
+	$(call make_case,slvt_swap,$(CHECK_DB))
+	$(call expect_failure,SLVT share,env CHECK_DB=$(CASE_DIR)/slvt_swap.odb \
+	    $(CHECK_OPENROAD) scripts/check_vt.tcl,$(CASE_DIR)/slvt_swap.log,^FAIL SLVT)
+	$(call make_case,shrunk_core,$(FLOORPLAN_DB))
+	$(call expect_failure,utilization,env CHECK_DB=$(CHECK_DB) FLOORPLAN_DB=$(CASE_DIR)/shrunk_core.odb \
+	    $(CHECK_OPENROAD) scripts/check_utilization.tcl,$(CASE_DIR)/shrunk_core.log,^FAIL floorplan utilization)
+	$(call make_case,cut_chain,$(CHECK_DB))
+	$(call expect_failure,cut chain,env CHECK_THREADS=$(CHECK_THREADS) sh scripts/check_scan.sh \
+	    $(CASE_DIR)/cut_chain.odb $(CASE_DIR)/cut_chain,$(CASE_DIR)/cut_chain.log,^FAIL chain 3|^ +3 .*FAIL$$)
+	$(call make_case,scan_enable_low,$(CHECK_DB))
+	$(call expect_failure,scan enable low,env CHECK_THREADS=$(CHECK_THREADS) sh scripts/check_scan.sh \
+	    $(CASE_DIR)/scan_enable_low.odb $(CASE_DIR)/scan_enable_low,$(CASE_DIR)/scan_enable_low.log,^ +5 .*FAIL$$)
+	@echo "every project check fails on its bad input"
