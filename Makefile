@@ -72,7 +72,7 @@ place: pdn
 	    env QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(OUT)/logs/5_place.log flow/place.tcl
 
 # CLOCK TREE
-.PHONY: cts route final views
+.PHONY: cts route eco final views
 
 cts: place
 	$(STAGE) cts $(OUT)/6_1_cts.odb $(OUT)/hash $(OUT)/5_place.odb $(SDC_FILES) \
@@ -84,9 +84,15 @@ cts: place
 
 # ROUTING
 route: cts
-	$(STAGE) route $(OUT)/6_5_fill.odb $(OUT)/hash $(OUT)/6_2_cts_shift.odb $(SDC_FILES) \
+	$(STAGE) route $(OUT)/6_4_route.odb $(OUT)/hash $(OUT)/6_2_cts_shift.odb $(SDC_FILES) \
 	    flow/config.tcl flow/backend.tcl flow/route.tcl -- \
 	    $(OPENROAD) -log $(OUT)/logs/6_4_route.log flow/route.tcl
+
+# HOLD ECO AND FILL
+eco: route
+	$(STAGE) eco $(OUT)/6_5_fill.odb $(OUT)/hash $(OUT)/6_4_route.odb $(SDC_FILES) \
+	    flow/config.tcl flow/backend.tcl flow/eco.tcl -- \
+	    $(OPENROAD) -log $(OUT)/logs/6_5_eco.log flow/eco.tcl
 
 # FINAL LAYOUT
 # KLayout reads the LEF paths of its technology file relative to the DEF, so
@@ -96,7 +102,7 @@ KLAYOUT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
     $(foreach tag,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
     $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
 
-final: route
+final: eco
 	$(STAGE) final $(OUT)/6_final.odb $(OUT)/hash $(OUT)/6_5_fill.odb $(SDC_FILES) \
 	    flow/config.tcl flow/backend.tcl flow/finish.tcl -- \
 	    env QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(OUT)/logs/6_final.log flow/finish.tcl
@@ -186,7 +192,7 @@ signoff: views
 
 # CONTINUOUS INTEGRATION
 SIGNOFF_CONFIG := signoff/garmisch_frm.toml
-CI_CHECKS      ?= lock,design,bench,mutants
+CI_CHECKS      ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-early
 

@@ -302,6 +302,13 @@ Static IR drop
 
 The static drop may be at most 3% of the supply on each rail, which is 21 mV of 0.7 V at the typical corner. The macros are taken at 3 mW per fakeram_256x64 and 2.5 mW per fakeregfile_128x64, so 4 x 3 + 8 x 2.5 = 32 mW, or about 46 mA. The drop also depends on the standard-cell power at the activity of the workload run (the clock trees, the staging and the 512-bit datapath), on the strap widths, pitches and via cuts of the grid, and on feeding the block only through its M9 supply pins. The sign-off run computes that power from the simulated activity and measures the drop from those pins. Drops add across levels, so the drop in the processor's grid comes on top of this figure.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 6f0aa81. The first whole sign-off run on a routed database (run r03) passed the bench, coverage, mutants, gate simulation, equivalence and the RTL comparison, and its failures were all physical, so it called for no further RTL change. From here on an RTL change is an ECO.
+
+The outline at 52% utilization is a die of 171.072 x 137.700 um, 23,557 um2, around a core of 166.752 x 133.380 um (22,241 um2).
+
 Open items
 ----------
 

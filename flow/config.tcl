@@ -110,13 +110,16 @@ set pass_through_span 100.0
 
 # POWER GRID
 # VDD then VSS in each pitch. The M7 straps stand under the M9 straps, so the
-# M6 to M8 stacks keep to those columns.
+# M6 to M8 stacks keep to those columns. At M5 every 5.4 um and M7 to M9
+# every 21.6 um the static drop at the workload's power was 4.2% on VDD and
+# 4.8% on VSS, over the 3% budget. Halving those pitches halved the drop in
+# the flow's own analysis of the same placement.
 set straps [dict create \
-    M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300} \
+    M5 {width 0.12 spacing 0.072 pitch 2.7 offset 0.300} \
     M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513} \
-    M7 {width 0.544 spacing 2.656 pitch 21.6 offset 3.528} \
-    M8 {width 1.6 spacing 1.6 pitch 21.6 offset 3.0} \
-    M9 {width 1.6 spacing 1.6 pitch 21.6 offset 3.0}]
+    M7 {width 0.544 spacing 2.656 pitch 10.8 offset 3.528} \
+    M8 {width 1.6 spacing 1.6 pitch 10.8 offset 3.0} \
+    M9 {width 1.6 spacing 1.6 pitch 10.8 offset 3.0}]
 set rail_width 0.018
 
 # ROUTING

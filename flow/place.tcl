@@ -92,6 +92,14 @@ foreach entry [lsort -integer -index 0 $bits] {
 }
 puts "pass-through flops placed: [expr {2 * $index}]"
 
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind for the whole block, and its weak
+# output then crossed the die to the three reset synchronizers with a slew of
+# 10 ns. Every load gets a tie of its own, placed beside it.
+foreach tie [list TIEHIx1_ASAP7_75t_$primary_vt/H TIELOx1_ASAP7_75t_$primary_vt/L] {
+    repair_tie_fanout -separation 0 [get_lib_pins */$tie]
+}
+
 # GLOBAL PLACEMENT
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1

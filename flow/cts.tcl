@@ -1,0 +1,142 @@
+source flow/config.tcl
+source flow/backend.tcl
+
+read_db $out/5_place.odb
+read_corners $corners
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+set_dont_use $backend_dont_use
+unset_dont_use [get_lib_cells $hold_cells]
+read_sdc constraints/garmisch_frm_flow.sdc
+
+# PORT BUFFERS
+# Every switching port meets a buffer. At an input it also adds the few
+# picoseconds that a register at the pin needs for hold against the zero
+# minimum input delay.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$primary_vt
+detailed_placement
+
+# MACRO CLOCK PINS
+# The tree builder would give the macros a tree of their own, clocked well
+# ahead of the registers. Their clock pins leave the clock nets here and join
+# the register trees once those are built.
+set clock_ports [lmap clock [all_clocks] {get_name $clock}]
+set taken_off {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getName] in $clock_ports} {
+            lappend taken_off [list $iterm [$net getName]]
+            $iterm disconnect
+        }
+    }
+}
+puts "macro clock pins taken off: [llength $taken_off]"
+
+# TREES
+# Clusters of 30 sinks within 60 um keep the leaf slew near 25 ps and take a
+# level out of the deep gated trees, which set the insertion of every tree.
+# Dummy loads are left out, because the builder finds no master for the one
+# it picks when several corners are loaded (CTS-0118).
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer \
+    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+    -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+
+# MACRO TAPS
+# Each macro clock pin gets a buffer of its own beside the pin, driven from the
+# tree net one level above the leaf buffers whose leaves lie nearest to it.
+# The pin then arrives about with the leaves. Picking the net by arrival
+# instead gave long wires to the pins, and moving taps up the tree slowed the
+# registers below the nets that took them.
+proc leaf_parents {net} {
+    set found {}
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+            || [string match macro_clock_tap_* [$inst getName]]} continue
+        set below [leaf_parents [[$inst findITerm Y] getNet]]
+        if {[llength $below]} {
+            lappend found {*}$below
+        } else {
+            lappend leaves $inst
+        }
+    }
+    if {[llength $leaves]} {
+        lappend found [list $net $leaves]
+    }
+    return $found
+}
+
+set tap_master [[ord::get_db] findMaster $clock_buffer]
+set tap_offset [expr {round(($macro_halo + 0.5) * [$block getDbUnitsPerMicron])}]
+set tap_index 0
+foreach entry $taken_off {
+    lassign $entry iterm clock
+    set inst [$iterm getInst]
+    lassign [lrange [$iterm getAvgXY] end-1 end] pin_x pin_y
+    set best ""
+    foreach candidate [leaf_parents [$block findNet $clock]] {
+        lassign $candidate net leaves
+        foreach leaf $leaves {
+            lassign [$leaf getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $net]
+            }
+        }
+    }
+    set parent [lindex $best 1]
+
+    set macro_box [$inst getBBox]
+    set outward [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+    set tap [odb::dbInst_create $block $tap_master "macro_clock_tap_$tap_index"]
+    $tap setLocation [expr {$pin_x + $outward * $tap_offset - ($outward < 0 ? [$tap_master getWidth] : 0)}] $pin_y
+    $tap setPlacementStatus PLACED
+    set tap_net [odb::dbNet_create $block "macro_clock_tap_${tap_index}_net"]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect $parent
+    [$tap findITerm Y] connect $tap_net
+    $iterm connect $tap_net
+    puts "[$inst getName]/[[$iterm getMTerm] getName] tapped from [$parent getName]"
+    incr tap_index
+}
+detailed_placement
+estimate_parasitics -placement
+
+set report_file $out/reports/6_1_cts_tree.txt
+file delete $report_file
+report_clock_tree $report_file
+
+# REPAIR
+# The port budgets follow the tree, so the constraints are read again now that
+# the clocks are propagated.
+set ::clock_tree_built 1
+read_sdc constraints/garmisch_frm_flow.sdc
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_passes 5
+detailed_placement
+estimate_parasitics -placement
+# The tree stage keeps 3 ps more hold margin than later stages, because the
+# placement estimate has no global-route wires yet.
+repair_timing -hold -hold_margin [expr {$hold_margin + 3}]
+detailed_placement
+check_placement -verbose
+
+global_connect
+set unconnected [unconnected_supplies $block]
+if {$unconnected} {
+    error "$unconnected supply pins are unconnected"
+}
+write_db $out/6_1_cts.odb
+
+# REPORTS
+estimate_parasitics -placement
+set report_file $out/reports/6_1_cts_func.txt
+file delete $report_file
+report_clock_tree $report_file
+report_backend_slack $report_file "functional mode, flow constraints"
+report_cell_figures $report_file

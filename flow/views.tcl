@@ -1,0 +1,10 @@
+source flow/config.tcl
+source flow/backend.tcl
+
+set corner $::env(VIEW_CORNER)
+read_db $out/6_final.odb
+read_corners [list $corner]
+read_spef -corner $corner $out/views/$design.spef
+read_sdc $out/objects/${design}_func_model.sdc
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $out/views/${design}_$corner.lib
