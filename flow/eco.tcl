@@ -28,6 +28,18 @@ set report_file $out/reports/6_5_eco.txt
 file delete $report_file
 report_backend_slack $report_file "functional mode, routed and extracted, before the ECO"
 
+# ECO
+# Only the nets that a change touches are routed again.
+set locations [dict create]
+foreach inst [$block getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+}
+set touched [dict create]
+
+remove_fillers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+global_route -start_incremental
+
 # LOCKUP LATCH CLOCKS
 # The tree builder leaves the lockup latches on the upper clock nets where the
 # stitch put them, with up to 192 ps of clock slew at TT against the 60 ps
@@ -56,7 +68,6 @@ proc launching_flop {net} {
     return ""
 }
 
-set touched [dict create]
 set moved_latches 0
 foreach latch [$block getInsts] {
     if {![string match scan_lockup_* [$latch getName]]} {
@@ -79,19 +90,24 @@ foreach latch [$block getInsts] {
 }
 puts "ECO: $moved_latches lockup latches moved to their launching flop's leaf net"
 
-# HOLD ECO
+# HOLD REPAIR
 # Extracted wires leave a few hold misses of a few picoseconds that the
-# estimate at global route did not show. Hold cells go in beside their pins,
-# and only the nets that they or a moved cell touch are routed again.
-set locations [dict create]
-foreach inst [$block getInsts] {
-    dict set locations [$inst getName] [$inst getLocation]
-}
-
-remove_fillers
-global_route -start_incremental
+# estimate at global route did not show.
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Only the new hold cells may move: every cell that was placed before the
+# repair is locked while they are legalized, so few routed nets are touched.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $locations [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 
 foreach inst [$block getInsts] {
     set name [$inst getName]
