@@ -72,7 +72,7 @@ place: pdn
 	    env QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(OUT)/logs/5_place.log flow/place.tcl
 
 # CLOCK TREE
-.PHONY: cts route eco final views
+.PHONY: cts route fill eco final views
 
 cts: place
 	$(STAGE) cts $(OUT)/6_1_cts.odb $(OUT)/hash $(OUT)/5_place.odb $(SDC_FILES) \
@@ -88,9 +88,18 @@ route: cts
 	    flow/config.tcl flow/backend.tcl flow/route.tcl -- \
 	    $(OPENROAD) -log $(OUT)/logs/6_4_route.log flow/route.tcl
 
-# HOLD ECO AND FILL
+# FILL
+fill: route
+	$(STAGE) fill $(OUT)/6_5_fill.odb $(OUT)/hash $(OUT)/6_4_route.odb \
+	    flow/config.tcl flow/fill.tcl -- \
+	    $(OPENROAD) -log $(OUT)/logs/6_5_fill.log flow/fill.tcl
+
+# HOLD ECO
+# The routed-database ECO (hold repair with extracted wires, lockup latches
+# on leaf nets) stops in detailed routing with DRT-1231, so it stays out of
+# the chain until that is solved.
 eco: route
-	$(STAGE) eco $(OUT)/6_5_fill.odb $(OUT)/hash $(OUT)/6_4_route.odb $(SDC_FILES) \
+	$(STAGE) eco $(OUT)/6_5_eco.odb $(OUT)/hash $(OUT)/6_4_route.odb $(SDC_FILES) \
 	    flow/config.tcl flow/backend.tcl flow/eco.tcl -- \
 	    $(OPENROAD) -log $(OUT)/logs/6_5_eco.log flow/eco.tcl
 
@@ -102,7 +111,7 @@ KLAYOUT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
     $(foreach tag,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
     $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
 
-final: eco
+final: fill
 	$(STAGE) final $(OUT)/6_final.odb $(OUT)/hash $(OUT)/6_5_fill.odb $(SDC_FILES) \
 	    flow/config.tcl flow/backend.tcl flow/finish.tcl -- \
 	    env QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(OUT)/logs/6_final.log flow/finish.tcl

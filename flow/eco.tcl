@@ -104,7 +104,12 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# A hold cell that abuts a locked cell can take the router's last access to
+# that cell's pins (DRT-1231 on a scan flop's SE in the first trial), so new
+# cells keep a site of space on each side.
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -150,13 +155,13 @@ set unconnected [unconnected_supplies $block]
 if {$unconnected} {
     error "$unconnected supply pins are unconnected"
 }
-write_db $out/6_5_fill.odb
+write_db $out/6_5_eco.odb
 
 # REPORT
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/objects/6_5_fill.spef
+write_spef $out/objects/6_5_eco.spef
 foreach corner $corners {
-    read_spef -corner $corner $out/objects/6_5_fill.spef
+    read_spef -corner $corner $out/objects/6_5_eco.spef
 }
 report_backend_slack $report_file "functional mode, routed and extracted, after the ECO"
 report_cell_figures $report_file
