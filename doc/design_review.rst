@@ -31,7 +31,7 @@ The plan was reviewed once before design work, from the requirements and the pla
      - With scan_en held at 1 in the shift SDC, an ASAP7 ICG passes no rising edge in OpenSTA, so the flow leaves the gated registers untimed while sign-off times them. Two chain flops under different gates with 30 ps of skew then fail hold at FF in shift, and this shows only at sign-off.
      - serious
      - The repair SDC of the flow leaves scan_en and test_mode free. Only the sign-off modes hold them by case analysis.
-     - Sign-off hold in shift at FF on the routed design, and a flow report that counts the gated registers timed in shift. The placement report times all 4,999 gated registers in shift. In the first whole run (r03) shift hold at FF missed by 8 ps on 73 endpoints, the same paths as in func, so the scan paths behind the gates were repaired. The remaining misses are answered by the routed-database ECO of r04.
+     - Sign-off hold in shift at FF on the routed design, and a flow report that counts the gated registers timed in shift. The placement report times all 4,999 gated registers in shift. In the first whole run (r03) shift hold at FF missed by 8 ps on 73 endpoints, the same paths as in func, so the scan paths behind the gates were repaired. In r04 shift hold at FF still misses by 11.5 ps on 133 endpoints, the same paths as in func, and the routed-database ECO that should repair them stops in detailed routing, so the row stays open in signoff/pending.
    * - R5, lane map changing in part
      - The 64-bit map spans two APB registers. Swapping physical lanes 3 and 12 with two writes leaves both carrying logical lane 12, and lane 3 on none, for at least 16 clk_tx cycles. A second write that meets a busy handshake can be lost.
      - moderate
@@ -56,7 +56,7 @@ The plan was reviewed once before design work, from the requirements and the pla
      - M6 and M8 both run east-west, so pdngen stacks vias through M7 at every strap crossing and leaves patches across the planned M7 pass-through columns.
      - moderate
      - Narrow vertical M7 straps at the M9 pitch carry the stacks, so they stand in known columns and the M7 tracks between them stay free.
-     - Global and detailed routing of the pass-through with no overflow and no detour, in the run record. Run r03 routed with no global-route overflow and 0 detailed-route violations, and sign-off's routing check passed. Detours were not measured net by net.
+     - Global and detailed routing of the pass-through with no overflow and no detour, in the run record. Runs r03 and r04 routed with no global-route overflow and 0 detailed-route violations, and sign-off's routing check passed. Detours were not measured net by net.
    * - R10, cell estimate and pass-through bands
      - A count of the listed units gives about 35,000 cells and 6,400 um2 at depth 2. The outline is then about 166 x 133 um, and bands at one third and two thirds of the height fall inside T1 and T3 and their halo.
      - moderate

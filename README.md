@@ -2,30 +2,30 @@
 
 Garmisch-FRM is the OTUC4 framer and lane distributor of a coherent transport processor, one per 400G line. It takes ODUC4 frames from the mapper as 512-bit words on clk_core (1.000 GHz), writes the frame alignment and OTU overhead of the four 100G slices, computes section BIP-8, scrambles each slice and stripes it over 16 lanes of 32 bits, which eight two-clock register files carry into the SerDes clock clk_tx (822.3 MHz, timed at 1.215 ns). A 520-bit bus from the DSP crosses the block through two clk_pt flop stages, and an APB4 register file on clk_apb sets the overhead and the lane map. The block is hardened flat in ASAP7 with the team's own Yosys and OpenROAD scripts.
 
-![Routed garmisch_frm](runs/r03_routed.png)
+![Routed garmisch_frm](runs/r04_routed.png)
 
-**Status: not signed off.** The block is routed, and its first whole sign-off run (run r03) ended in SIGNOFF FAIL on IR drop, hold at FF, clock slew at the scan lockup latches and the reset synchronizers' input slew. Those misses, and the clock trees' insertion and skew, stand in `signoff/pending` with their figures. The RTL is frozen at commit 6f0aa81. The outline at 52% utilization is a die of 171.072 x 137.700 um (23,557 um2).
+**Status: not signed off.** The block is routed to GDS with its hand-off views, and its latest whole sign-off run (run r04) is open on IR drop on VSS, hold at FF, clock slew and port skew, and a few slew limits, with the clock trees' insertion and skew on clk_core missed by the project's own check. Each stands in `signoff/pending` with its figure. The RTL is frozen at commit 6f0aa81. The outline at 52% utilization is a die of 171.072 x 137.700 um (23,557 um2).
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, func | >= 0 | +77 ps (clk_core), extracted | r03 |
-| Setup at SS, shift | >= 0 | +247 ps | r03 |
-| Hold at SS, TT, FF, func and shift | >= 0 | -3.1, +0.3, -8.0 ps; 73 endpoints at FF | r03 |
-| Skew per domain | <= 80 ps | clk_core 106, clk_tx 60, clk_pt 18, clk_apb 14 ps at SS | r03 |
-| Insertion delay per tree | <= 350 ps | clk_core 436, clk_tx 389, clk_pt 202, clk_apb 233 ps at SS | r03 |
-| Hold-fix cells | <= 8% of standard-cell area | 7.14% (clk_core 6.78%) | r03 |
-| SLVT cells | <= 35% | 0% | r03 |
-| Static IR drop per rail | <= 3% | 4.2% VDD, 4.8% VSS | r03 |
-| Throughput, `FIGURE frame_cycles` | <= 1,162 | 1,162 | bench, test=workload |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | r03 |
-| Coverage | 90% lines and branches | 99.2% lines, 98.6% branches | r03 |
-| Placed standard cells | about 48,000 (estimate) | 50,092 | r03 |
-| Utilization at floorplan | 52% | 51.9% | r03 |
-| DRC, LVS | clean | clean (DRC on 51 of 252 windows) | r03 |
+| Setup at SS, 5% OCV, func and shift | >= 0 | +7.3 ps (clk_core) | r04 |
+| Hold at SS, TT, FF, func and shift | >= 0 | +1.3, -0.3, -11.5 ps; 133 endpoints at FF | r04 |
+| Skew per domain | <= 80 ps | clk_core 98, clk_tx 49, clk_pt 26, clk_apb 25 ps at SS | r04, `make check-clocks` |
+| Insertion delay per tree | <= 350 ps | clk_core 356, clk_tx 321, clk_pt 182, clk_apb 208 ps at SS | r04, `make check-clocks` |
+| Hold-fix cells | <= 8% of standard-cell area | 6.49% (clk_core 6.20%, clk_tx 0.11%, clk_apb 0.07%, clk_pt 0.01%, ports 0.10%) | r04 |
+| SLVT cells | <= 35% | 1.0% | r04 |
+| Static IR drop per rail | <= 3% | VDD within, VSS 3.25% | r04 |
+| Throughput, `FIGURE frame_cycles` | <= 1,162 | 1,162 | r04, bench test=workload |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | r04 |
+| Coverage | 90% lines and branches | 99.2% lines, 98.6% branches | r04 |
+| Placed standard cells | about 48,000 (estimate) | 49,273 | r04 |
+| Utilization at floorplan | 52% | 51.9% | r04 |
+| DRC, LVS | clean | clean (DRC on 51 of 252 windows) | r04 |
+| Scan chains | 8, flushed | 8 of 8 pass the shift simulation | r04, `make check-scan` |
 
-Figures from the runs in `runs/`, at the commits that `runs/index.rst` gives. Hold and clock figures are from sign-off, except insertion and skew, which come from the flow's extracted report.
+Figures from the runs in `runs/`, at the commits that `runs/index.rst` gives. Timing, IR and the function figures come from the sign-off run, the others from the project's checks on the same database.
 
 ## Using the repository
 
