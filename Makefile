@@ -143,7 +143,9 @@ final: fill
 
 # HAND-OFF VIEWS
 # Each timing view is written in a session with one corner, because with
-# several loaded every view takes the slow clock-to-output.
+# several loaded every view takes the slow clock-to-output. The models from
+# write_timing_model carry the latest output arrivals only, so each corner
+# also gets a min view for hold.
 VIEW_CORNERS := SS TT FF
 
 views: final
@@ -159,6 +161,11 @@ views: final
 	        $(OUT)/objects/$(DESIGN)_func_model.sdc flow/config.tcl flow/backend.tcl flow/views.tcl -- \
 	        $(OPENROAD) -log $(OUT)/logs/7_views_$$corner.log flow/views.tcl || exit 1; \
 	done
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner $(STAGE) min_lib_$$corner $(OUT)/views/$(DESIGN)_$${corner}_min.lib $(OUT)/hash \
+	        $(OUT)/6_final.odb $(OUT)/views/$(DESIGN)_$$corner.lib flow/config.tcl flow/backend.tcl flow/model_ports.tcl \
+	        flow/views_min.tcl -- $(OPENROAD) -log $(OUT)/logs/7_views_$${corner}_min.log flow/views_min.tcl || exit 1; \
+	done
 
 # HAND-OFF
 # The views folder also takes the routed database, the GDS and the hold-fix
@@ -171,7 +178,7 @@ handoff: views
 	@CHECK_DB=$(OUT)/6_final.odb $(OPENROAD) -log $(OUT)/logs/7_hold_area.log scripts/check_hold_area.tcl > /dev/null 2>&1; \
 	    status=$$?; grep -vE '^\[(INFO|WARNING)' $(OUT)/logs/7_hold_area.log > $(HANDOFF)/$(DESIGN)_hold_area.txt; \
 	    cat $(HANDOFF)/$(DESIGN)_hold_area.txt; exit $$status
-	$(MAKE) --no-print-directory check-views
+	$(MAKE) --no-print-directory check-views test-view-model test-view-gds
 	@ls -l $(HANDOFF)
 
 # READ-BACK
@@ -179,7 +186,7 @@ handoff: views
 # line that says a file could not be read or an object was not found, fails
 # the check, because some readers only warn and carry on.
 VIEW_LEF     ?= $(HANDOFF)/$(DESIGN).lef
-VIEW_LIBS    ?= $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+VIEW_LIBS    ?= $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner)_min.lib)
 VIEW_NETLIST ?= $(HANDOFF)/$(DESIGN).v
 VIEW_MODES   := func shift
 VIEW_LOGS    := $(OUT)/logs/read_back
@@ -192,13 +199,21 @@ read_back = { if $(2) > $(VIEW_LOGS)/$(1).log 2>&1 && ! grep -qiE '$(READ_FAULTS
         grep -iE '$(READ_FAULTS)' $(VIEW_LOGS)/$(1).log | head -5; echo "FAIL read-back $(1), see $(VIEW_LOGS)/$(1).log"; false; \
     fi; }
 
-.PHONY: handoff check-views check-view-lef check-view-libs check-view-netlist test-view-checks
+.PHONY: handoff check-views check-view-lef check-view-gds check-view-libs check-view-netlist check-view-model
+.PHONY: test-view-checks test-view-model test-view-gds
 
-check-views: check-view-lef check-view-libs check-view-netlist
+check-views: check-view-lef check-view-gds check-view-libs check-view-netlist check-view-model
 
 check-view-lef:
 	@mkdir -p $(VIEW_LOGS)
 	@$(call read_back,openroad_$(notdir $(VIEW_LEF)),env VIEW_LEF=$(VIEW_LEF) $(OPENROAD) scripts/check_lef_view.tcl)
+
+VIEW_GDS ?= $(HANDOFF)/6_final.gds
+gds_check = klayout -zz -rd design=$(DESIGN) -rd gds=$(1) -rd lef=$(VIEW_LEF) -r scripts/check_gds_view.py
+
+check-view-gds:
+	@mkdir -p $(VIEW_LOGS)
+	@$(call read_back,klayout_$(notdir $(VIEW_GDS)),$(call gds_check,$(VIEW_GDS)))
 
 check-view-libs:
 	@mkdir -p $(VIEW_LOGS)
@@ -215,9 +230,43 @@ check-view-netlist: libs
 	        VIEW_SDC=$(HANDOFF)/$(DESIGN)_$$mode.sdc $(OPENROAD) scripts/check_netlist_view.tcl) || exit 1; \
 	done
 
+# Each corner's setup and hold views, under a top with the block's ports, must
+# give every port the slack that the routed block gives at that corner.
+model_check = env VIEW_CORNER=$(1) VIEW_DIR=$(HANDOFF) MODEL_TABLE=$(VIEW_LOGS)/model_$(1) MODEL_SIDE=$(2) $(3) \
+    $(OPENROAD) scripts/check_model_timing.tcl
+
+check-view-model:
+	@mkdir -p $(VIEW_LOGS)
+	@for corner in $(VIEW_CORNERS); do \
+	    $(call read_back,routed_block_$$corner,$(call model_check,$$corner,flat)) || exit 1; \
+	    $(call read_back,model_$$corner,$(call model_check,$$corner,model)) || exit 1; \
+	    grep "largest difference" $(VIEW_LOGS)/model_$$corner.log; \
+	done
+
+# With the setup view standing in for the hold view, as write_timing_model
+# alone would give, the model check must name the outputs' hold.
+test-view-model:
+	@if $(call model_check,SS,model,VIEW_MIN_LIB=$(HANDOFF)/$(DESIGN)_SS.lib) > $(VIEW_LOGS)/model_without_min_view.log 2>&1; then \
+	    echo "model check passed a setup view as the hold view"; exit 1; \
+	fi
+	@grep -q "FAIL hold at" $(VIEW_LOGS)/model_without_min_view.log || \
+	    { echo "model check failed without naming the outputs' hold"; exit 1; }
+	@echo "model check fails on a setup view as the hold view, as it must"
+
+# A GDS cut short must fail the layout read-back.
+test-view-gds:
+	@head -c 1000000 $(VIEW_GDS) > $(VIEW_LOGS)/cut_short.gds
+	@if $(call gds_check,$(VIEW_LOGS)/cut_short.gds) > $(VIEW_LOGS)/klayout_cut_short.log 2>&1; then \
+	    echo "layout read-back passed a GDS cut short"; exit 1; \
+	fi
+	@grep -q "cannot be read" $(VIEW_LOGS)/klayout_cut_short.log || \
+	    { echo "layout read-back failed without a read error"; exit 1; }
+	@rm -f $(VIEW_LOGS)/cut_short.gds
+	@echo "layout read-back fails on a GDS cut short, as it must"
+
 # The read-back must fail on a Liberty model cut short, on an abstract with a
-# missing semicolon, and on one with a west pin on M5 and M7 left open. None
-# of them needs a build.
+# missing semicolon, and on one with a west pin on M5, clk_tx far from the
+# middle of its edge and M7 left open. None of them needs a build.
 test-view-checks:
 	@for target in "check-view-libs VIEW_LIBS=tests/cases/truncated_model.lib" \
 	        "check-view-lef VIEW_LEF=tests/cases/broken_abstract.lef" \
@@ -238,9 +287,10 @@ test-view-checks:
 	@grep -q "ODB-0292" $(VIEW_LOGS)/openroad_broken_abstract.lef.log || \
 	    { echo "LEF read-back failed without discarding the LEF"; exit 1; }
 	@grep -q "FAIL pin apb_paddr.0. is on the west edge on M5" $(VIEW_LOGS)/openroad_misplaced_pin.lef.log && \
+	    grep -q "FAIL clock pin clk_tx is 56.84 um from the middle" $(VIEW_LOGS)/openroad_misplaced_pin.lef.log && \
 	    grep -q "FAIL no obstruction on M7" $(VIEW_LOGS)/openroad_misplaced_pin.lef.log || \
-	    { echo "LEF read-back failed without naming the M5 pin and the open M7"; exit 1; }
-	@echo "LEF read-back names the misplaced pin and the missing obstruction, as it must"
+	    { echo "LEF read-back failed without naming the M5 pin, the clock pin and the open M7"; exit 1; }
+	@echo "LEF read-back names the misplaced pins and the missing obstruction, as it must"
 
 # FLOORPLAN CHECK
 check-floorplan: place

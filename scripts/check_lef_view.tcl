@@ -66,6 +66,29 @@ foreach mterm [$master getMTerms] {
         dict incr edge_pins $edge
     }
 }
+# CLOCK PINS
+# The integration notes place each clock pin at the middle of its edge.
+set clock_offset_limit 2.0
+foreach name {clk_core clk_tx clk_pt clk_apb} {
+    set mterm [$master findMTerm $name]
+    if {$mterm eq "NULL"} {
+        lappend faults "no clock pin $name"
+        continue
+    }
+    set box [$mterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    if {[$box xMin] == 0 || [$box xMax] == $width} {
+        set offset [expr {abs($y - $height / 2.0) / $dbu}]
+    } else {
+        set offset [expr {abs($x - $width / 2.0) / $dbu}]
+    }
+    puts [format "%-8s %.2f um from the middle of its edge" $name $offset]
+    if {$offset > $clock_offset_limit} {
+        lappend faults [format "clock pin %s is %.2f um from the middle of its edge" $name $offset]
+    }
+}
+
 dict for {edge count} $edge_pins {
     puts [format "%-6s %-6s %4d pins" $edge [join [dict get $edge_layers $edge] ,] $count]
 }

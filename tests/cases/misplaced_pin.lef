@@ -25,6 +25,14 @@ MACRO garmisch_frm
         RECT  170.832 66.688 171.072 66.72 ;
     END
   END tx_data[0]
+  PIN clk_tx
+    DIRECTION INPUT ;
+    USE CLOCK ;
+    PORT
+      LAYER M4 ;
+        RECT  170.832 12.000 171.072 12.024 ;
+    END
+  END clk_tx
   OBS
     LAYER M1 ;
      RECT  0 0 171.072 137.7 ;
