@@ -145,7 +145,8 @@ final: fill
 # Each timing view is written in a session with one corner, because with
 # several loaded every view takes the slow clock-to-output. The models from
 # write_timing_model carry the latest output arrivals only, so each corner
-# also gets a min view for hold.
+# also gets a min view for hold. Every view is read back before the stage
+# ends.
 VIEW_CORNERS := SS TT FF
 
 views: final
@@ -166,6 +167,7 @@ views: final
 	        $(OUT)/6_final.odb $(OUT)/views/$(DESIGN)_$$corner.lib flow/config.tcl flow/backend.tcl flow/model_ports.tcl \
 	        flow/views_min.tcl -- $(OPENROAD) -log $(OUT)/logs/7_views_$${corner}_min.log flow/views_min.tcl || exit 1; \
 	done
+	$(MAKE) --no-print-directory check-views VIEW_GDS=$(OUT)/6_final.gds
 
 # HAND-OFF
 # The views folder also takes the routed database, the GDS and the hold-fix
@@ -178,7 +180,7 @@ handoff: views
 	@CHECK_DB=$(OUT)/6_final.odb $(OPENROAD) -log $(OUT)/logs/7_hold_area.log scripts/check_hold_area.tcl > /dev/null 2>&1; \
 	    status=$$?; grep -vE '^\[(INFO|WARNING)' $(OUT)/logs/7_hold_area.log > $(HANDOFF)/$(DESIGN)_hold_area.txt; \
 	    cat $(HANDOFF)/$(DESIGN)_hold_area.txt; exit $$status
-	$(MAKE) --no-print-directory check-views test-view-model test-view-gds
+	$(MAKE) --no-print-directory test-view-model test-view-gds
 	@ls -l $(HANDOFF)
 
 # READ-BACK

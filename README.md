@@ -48,7 +48,7 @@ Other targets:
 | `make synth scan floorplan pdn place` | the flow stages, each with its checkpoint in `build/garmisch_frm/` |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make cts route eco final views` | the back-end stages: clock trees, routing, the hold ECO on the routed database in both modes with a last slew repair, fill, GDS and the hand-off views in `build/garmisch_frm/views/` |
-| `make handoff` | the views with the routed database, the GDS and the hold-fix area table by domain. Each abstract, Liberty model, netlist and SDC is read back in a fresh OpenROAD or Yosys session, and the GDS in KLayout. Each corner's setup and hold views are timed against the routed block. `make test-view-checks` shows the read-back failing on bad views, and `make handoff` shows the model and GDS checks failing on bad ones |
+| `make handoff` | the views with the routed database, the GDS and the hold-fix area table by domain. The views stage itself reads every view back (abstract, Liberty and netlist with each SDC in OpenROAD or Yosys, GDS in KLayout) and times each corner's setup and hold views against the routed block. `make test-view-checks` and `make handoff` show these checks failing on bad views |
 | `make project-checks` | the project's own checks: clock trees, clocks of the scan chain members in shift, hold-fix area by domain and by kind of endpoint, SLVT share, utilization and the scan shift simulation |
 | `make report-clock-leaves` | the earliest and latest leaves of one clock (`LEAF_CLOCK`, default clk_core) with every tree cell on their paths, and the spread under each clock gate |
 | `make signoff` | every stage from a clean checkout, the `signoff` run and the project's checks |
