@@ -78,6 +78,8 @@ All figures are in ps. The four clocks are asynchronous to one another, and ever
 
 clk_pt only clocks the two pass-through stages. The DSP launches pt_in_data and the deframer captures pt_out_data on their own clk_pt trees. Their budgets (below) count from the block's mean clk_pt arrival of 137.9 ps at SS, so a neighbour whose register clock arrives later than that by some amount loses that amount of its setup budget on the path into the block, and gains it on the path out, and the reverse holds for hold. Neighbours built to the same 350 ps insertion limit, with their mean arrival near 138 ps at SS (97 ps at FF), use the budgets as they stand.
 
+The worst hold slack inside the block is +1.0 ps at FF, on a scan-in step in clk_core, which is the ECO's margin. The constraints drive every clock pin with a BUFx2. With a BUFx24 (8 ps of slew at clk_core) or an HB1xp67 (30 ps) there instead, the worst and the twentieth worst hold slack between registers at FF moved by less than 0.01 ps on r06's database, so the slew of the top's clock at the pins does not take the margin. Flat timing of a top with the block's netlist and SPEF has not been run, so effects that only a top shows, such as coupling to wires routed over the block, are not covered.
+
 Port budgets
 ------------
 
