@@ -107,17 +107,17 @@ Every input is driven by a BUFx2 in the constraints and every output loaded with
 
 write_timing_model gives each output arc one delay table, taken from the latest arrival, and the top would read it for hold as well. Each corner therefore has a second view for hold, garmisch_frm_SS_min.lib and so on, in which every output arc is moved down to its pin's earliest arrival at 4 fF (plus the pin capacitance that the view gives), with the load slope as written. In OpenSTA the top reads the pair as ``read_liberty -corner FF -max garmisch_frm_FF.lib`` and ``read_liberty -corner FF -min garmisch_frm_FF_min.lib``. With the setup view alone, the outputs would look this much later than they are on r06's database:
 
-=============== ================== ================== ==================
-Outputs         SS                 TT                 FF
-=============== ================== ================== ==================
-tx_data         12.2 to 17.5 ps    8.6 to 12.1 ps     6.5 to 9.1 ps
-pt_out_data     9.9 to 12.9 ps     6.8 to 9.0 ps      4.9 to 6.8 ps
-scan_out        13.2 to 20.6 ps    9.3 to 13.8 ps     7.0 to 10.5 ps
-map_ready       63.5 ps            39.5 ps            27.3 ps
-apb_pready      31.1 ps            23.0 ps            18.4 ps
-apb_pslverr     58.7 ps            39.0 ps            28.8 ps
-apb_prdata      133.5 to 228.8 ps  94.0 to 154.1 ps  68.0 to 112.9 ps
-=============== ================== ================== ==================
+=============== ==================== ==================== ====================
+Outputs         SS                   TT                   FF
+=============== ==================== ==================== ====================
+tx_data         12.2 to 17.5 ps      8.6 to 12.1 ps       6.5 to 9.1 ps
+pt_out_data     9.9 to 12.9 ps       6.8 to 9.0 ps        4.9 to 6.8 ps
+scan_out        13.2 to 20.6 ps      9.3 to 13.8 ps       7.0 to 10.5 ps
+map_ready       63.5 ps              39.5 ps              27.3 ps
+apb_pready      31.1 ps              23.0 ps              18.4 ps
+apb_pslverr     58.7 ps              39.0 ps              28.8 ps
+apb_prdata      133.5 to 228.8 ps    94.0 to 154.1 ps     68.0 to 112.9 ps
+=============== ==================== ==================== ====================
 
 The input arcs, setup and hold, are the same in both views. Where a pin has several output arcs, the min view gives all of them the earliest one's arrival, which is pessimistic for hold on the later ones. This affects apb_prdata, whose latest arc (from apb_paddr) lies up to 403 ps above its earliest at SS.
 

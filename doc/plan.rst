@@ -325,3 +325,26 @@ Open items
 
 - clk_tx period. The specification's limit lists 1.216 ns, while this plan and its review fix 1.215 ns. We time at 1.215 ns, which is stricter and meets the limit. Nothing fails on it, so it has no row in signoff/pending. The difference is left for the owner of the specification's limits to settle.
 - Planned size. The specification's planned size is ``cells = 96000``, twice the requirements' estimate of 48,000 placed cells, which apparently counts both instances in the processor. The size check only bounds the synthesized count from above (at 1.5 times the setting, 144,000 cells), so it is looser than the requirements. It fails nothing either and is left with the owner of the limits. We hold the count to the requirements' estimate in the run records.
+
+- Surviving mutants. The bench of release 1.0 leaves 3 of 30 mutants over all modules and 3 of 20 in control logic alive, against limits of 4 and 6. We traced each one to the ports:
+
+  ========= ================================================ ======================================================================
+  Mutant    Change                                           At the ports
+  ========= ================================================ ======================================================================
+  4         table link, abandoned request never recorded     no difference at the specified clocks: the request stays low for a
+                                                             whole clk_apb cycle after an APB reset, and a host access ends
+                                                             within 6 clk_core cycles, so the case never arises
+  26        tx status taken one cycle late out of reset      no difference: a snapshot that the mutant accepts in that cycle was
+                                                             taken after the reset and carries the same count
+  101       lane read wait released one cycle early          no difference: in that cycle the write pointer and the read pointer
+                                                             are both still 0, so the read registers load their reset values
+  27        tx link loads on every clk_tx cycle              a new lane map takes effect 2 to 3 clk_tx cycles sooner, inside the
+                                                             latest times that the interface gives
+  96        core link request toggles on every clk_apb cycle the core copies of CONTROL and the status arrive sooner, inside the
+                                                             latest times that the interface gives
+  105       lane read control not cleared by a lane reset    one extra buffer read when a one-edge lane reset in test mode meets
+                                                             the start of the lanes
+  ========= ================================================ ======================================================================
+
+  The first three were compared cycle by cycle against the unmutated netlist at every port over 18 random runs of 150 us each (normal and test-mode resets, overlapping and short pulses, heavy underflow traffic), outside the bench, and never differed. The bench gets a check for 105 after release 1.0.
+- Test-mode lane reset. In test mode the reset pins act directly, so a lane reset can cover a single clk_tx edge. If such a pulse comes while the lanes are sending, the next lane word still leaves after the output registers have cleared, because the lane selection registers have no reset. In functional operation the reset synchronizers stretch every pulse, so this cannot happen there. It was found outside the bench, with "the lanes send lane word 21 after the lane reset at 10662.860 ns, before the core has taken a word again". The interface does not specify lane output during test-mode resets, and the RTL is frozen, so this stands as a known limitation of release 1.0. The bench does not check it.
