@@ -1,7 +1,7 @@
 Garmisch-FRM integration notes
 ==============================
 
-Garmisch-FRM is hardened flat as garmisch_frm, and the processor places two instances of it, one per 400G line. These notes give what the top needs to place, supply, clock, time and test the block. Every figure comes from run r06, the closing run of commit 8aa8dac (SIGNOFF PASS), unless another run is named. The ports and registers themselves are specified in the Garmisch-FRM interface.
+Garmisch-FRM is hardened flat as garmisch_frm, and the processor places two instances of it, one per 400G line. These notes give what the top needs to place, supply, clock, time and test the block. Every figure comes from run r06, the closing run of commit 8aa8dac (SIGNOFF PASS), unless another run is named. Run r07, the release run of 1.0 at commit 8a66778, rebuilt the same routed netlist and DEF byte for byte, so its figures are the same. The ports and registers themselves are specified in the Garmisch-FRM interface.
 
 Outline and orientation
 -----------------------

@@ -12,6 +12,7 @@ r03   routed, whole sign-off   6f0aa81   +77        0          -8.0     0       
 r04   routed, whole sign-off   97b5e68   +7         0          -11.5    0         0     7,246        `r04 <r04_fixes.rst>`_
 r05   routed, whole sign-off   dd9cc62   +91        0          +3.9     0         0     7,485        `r05 <r05_eco.rst>`_
 r06   clean `make signoff`     8aa8dac   +142       0          +1.0     0         0     7,193        `r06 <r06_closing.rst>`_
+r07   release, `make signoff`  8a66778   +142       0          +1.0     0         0     7,193        `r07 <r07_release.rst>`_
 ===== ======================== ========= ========== ========== ======== ========= ===== ============ ========================
 
-WNS is the worst group in func, clk_core. r06 is the closing run, SIGNOFF PASS from a clean checkout. In r05 shift mode also missed setup by 3.66 ns on two scan_en paths to clock gates, a constraint fault (see its record). Hold is the worst hold slack over SS, TT and FF in both modes. The overflow of r02 is a global-route estimate on the placed database, outside the flow. r03 ran on the RTL of 6f0aa81 with back-end scripts that were changed before they were committed (see its record). DRC counts markers that sign-off judges, in the windows that its deck drew.
+WNS is the worst group in func, clk_core. r06 is the closing run, SIGNOFF PASS from a clean checkout. r07 is the release run of 1.0, which rebuilt r06's routed netlist and DEF byte for byte. In r05 shift mode also missed setup by 3.66 ns on two scan_en paths to clock gates, a constraint fault (see its record). Hold is the worst hold slack over SS, TT and FF in both modes. The overflow of r02 is a global-route estimate on the placed database, outside the flow. r03 ran on the RTL of 6f0aa81 with back-end scripts that were changed before they were committed (see its record). DRC counts markers that sign-off judges, in the windows that its deck drew.

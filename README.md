@@ -4,11 +4,11 @@ Garmisch-FRM is the OTUC4 framer and lane distributor of a coherent transport pr
 
 ![Routed garmisch_frm](runs/r06_routed.png)
 
-**Status: signed off.** One `make signoff` from a clean checkout of commit 8aa8dac (run r06) gave SIGNOFF PASS for garmisch_frm, and the project's own checks passed. Nothing stands in `signoff/pending`. The RTL is frozen at commit 442200f. The die is fixed at 171.072 x 137.700 um (23,557 um2). DRC ran on the 51 of 252 windows that signoff drew, and the macros' timing, power and IR drop rest on typical-only views, so those figures are estimates.
+**Status: signed off, release 1.0.** One `make signoff` from a clean checkout of commit 8a66778 (run r07) gave SIGNOFF PASS for garmisch_frm, the project's own checks passed, and `signoff run --release` passed on the same database. Nothing stands in `signoff/pending`. The RTL is frozen at commit 442200f. The die is fixed at 171.072 x 137.700 um (23,557 um2). DRC ran on the 51 of 252 windows that signoff drew, and the macros' timing, power and IR drop rest on typical-only views, so those figures are estimates.
 
 ## Targets
 
-| Target | Limit | Measured in r06 |
+| Target | Limit | Measured in r07 |
 |---|---|---|
 | Setup at SS, 5% OCV, func and shift | >= 0 | func +141.8 ps, shift +224.4 ps |
 | Hold at SS, TT, FF, func and shift | >= 0 | +14.2, +9.4, +1.0 ps, both modes |
@@ -28,7 +28,26 @@ Garmisch-FRM is the OTUC4 framer and lane distributor of a coherent transport pr
 | DRC, LVS | clean | clean (DRC on 51 of 252 windows) |
 | Scan chains | 8, flushed, every member clocked in shift | 8 of 8 pass the shift simulation; 10,320 of 10,320 members clocked |
 
-Timing, IR and the function figures come from the sign-off run of r06, the others from the project's checks on the same database. Earlier runs are in `runs/`, at the commits that `runs/index.rst` gives.
+Timing, IR and the function figures come from the sign-off run of r07, the others from the project's checks on the same database. r07 rebuilt r06's routed netlist and DEF byte for byte, so every figure equals r06's. Earlier runs are in `runs/`, at the commits that `runs/index.rst` gives.
+
+## Release 1.0
+
+Release 1.0 is the tag `v1.0`. Its flow is that of commit 8a66778, where run r07 gave SIGNOFF PASS from a clean checkout in 2 hours 18 minutes at 8 threads. The commits between 8a66778 and the tag change only documents and run records. `signoff run --release` on r07's database passed too, and its record check found every figure of `runs/signoff.csv` again.
+
+Closed in 1.0:
+- every target in the table above, the sign-off checks and the release bars
+- the hand-off views, each read back, with Liberty views for setup and hold at SS, TT and FF (see the integration notes)
+- the integration notes, with figures from r06 and r07
+
+Open in 1.0, none of which fails a check:
+- DRC ran on 51 of the die's 252 windows, as signoff draws them.
+- The macros have typical views only, so the timing of macro paths, the power (115.5 mW) and the IR drop are estimates. Glitch power is left out.
+- Hold at FF has 1.0 ps of slack, the ECO's margin. Flat timing of a top with the block's netlist and SPEF has not been run.
+- The bench leaves 3 of 30 mutants and 3 of 20 in control logic alive (limits 4 and 6). The plan's open items trace each one to the ports.
+- In test mode a lane reset that covers a single clk_tx edge while the lanes send lets one lane word out after the outputs have cleared. The RTL is frozen, and the plan's open items describe it.
+- The specification's limits list clk_tx at 1.216 ns, where we time 1.215 ns, and 96,000 planned cells against the estimate of 48,000 (see the plan's open items).
+
+To rebuild the hand-off views, check out `v1.0` and run `make handoff THREADS=8`. It runs every stage that its build folder does not already hold for the same content, so a clean folder takes about 2 hours, and writes the views to `build/garmisch_frm/views/`.
 
 ## Using the repository
 
