@@ -399,6 +399,7 @@ module garmisch_frm_tb;
   int          model_sequence = 0;
   int          model_position = 0;
   int          model_frame = 0;
+  real         align_time = 0.0;
   int          sof_error_total = 0;
   int          frames_started = 0;
   logic [7:0]  bip_running [SLICES];
@@ -416,6 +417,7 @@ module garmisch_frm_tb;
   function automatic void model_realign();
     model_aligned = 1'b1;
     model_sequence++;
+    align_time = $realtime;
     model_position = 0;
     model_frame = 0;
     for (int s = 0; s < SLICES; s++)
@@ -621,6 +623,10 @@ module garmisch_frm_tb;
   int          tx_pin_word = -1;         // last word taken when rst_tx_n fell
   int          tx_resume_word = -1;      // first word taken after the exchange
   int          tx_resume_frame = -1;
+  real         tx_rise_time = 0.0;
+  real         start_time = -1.0;        // clk_tx edge that sent the first lane word of the last start
+  real         fill_time = -1.0;         // clk_core edge that took the word giving every lane 32 lane words
+  bit          fill_watch = 1'b0;
   bit          vectors_on = 1'b0;
   int          vector_words_checked = 0;
   logic [31:0] vector_lanes [VECTOR_FRAMES * LANES * VECTOR_WINDOW];
@@ -791,12 +797,16 @@ module garmisch_frm_tb;
     end
 
     if (!lanes_sending) begin
+      bit lane_reset_after_align = tx_reset_pending && tx_reset_time > align_time;
       restarts++;
-      if (model_sequence != sent_sequence) begin
+      start_time = tx_rise_time;
+      if (model_sequence != sent_sequence && !lane_reset_after_align) begin
         index = 0;
       end else if (tx_reset_pending) begin
+        // A lane reset after the realignment, before the lanes had started, restarts them
+        // in the new sequence.
         index = -1;
-        for (int candidate = next_index; candidate < pushed_most(); candidate++) begin
+        for (int candidate = (model_sequence == sent_sequence) ? next_index : 0; candidate < pushed_most(); candidate++) begin
           if (map_for_cycle(data, candidate) >= 0) begin
             index = candidate;
             break;
@@ -816,7 +826,7 @@ module garmisch_frm_tb;
       if (pushed_least() - index < START_THRESHOLD)
         fail($sformatf("the lanes start at word %0d with at most %0d lane words in the emptiest lane", index, pushed_least() - index));
       last_start_index = index;
-      if (tx_reset_pending && model_sequence == sent_sequence) begin
+      if (tx_reset_pending && (model_sequence == sent_sequence || lane_reset_after_align)) begin
         tx_resume_word = resume_word;
         tx_resume_frame = resume_frame;
         check_tx_restart();
@@ -840,6 +850,9 @@ module garmisch_frm_tb;
     commit_cycle(data, map_list[map_index], index);
     next_index = index + 1;
   endfunction
+
+  always @(posedge clk_tx)
+    tx_rise_time = $realtime;
 
   // outputs are judged only once the bench has released the resets, since a gate-level
   // start from random state leaves them unknown until the reset synchronizers have acted
@@ -1112,6 +1125,10 @@ module garmisch_frm_tb;
         end
       end
       model_take(map_data, map_sof);
+      if (fill_watch && model_aligned && pushed_least() >= START_THRESHOLD) begin
+        fill_time = $realtime;
+        fill_watch = 1'b0;
+      end
     end
 
     // the mapper moves on for every word taken, lost or not
@@ -2174,11 +2191,47 @@ module garmisch_frm_tb;
     pulse(2, 15.0);
     check_registers();
     check_counts(1'b0, 1'b0);
+    lane_reset_at_start();
     test_mode = 1'b0;
     wait_sent(next_index + 200);
     check_registers();
     if (underflows_seen != 0)
       fail("a core reset was counted as an underflow by the lanes");
+  endtask
+
+  // LANE RESET AT A START
+  // In test mode a lane reset can cover a single clk_tx edge. The time from the take of the word
+  // that gives every lane 32 lane words to the first lane word sent is measured on one start. On
+  // the next two starts the pulse covers the second or third clk_tx edge before that first word
+  // would go out, and the lanes must stay at zero until they start again after the exchange.
+  task automatic lane_reset_at_start();
+    real latency = 0.0;
+    for (int trial = 0; trial < 3; trial++) begin
+      #0.43;
+      rst_core_n = 1'b0;
+      rst_tx_n = 1'b0;
+      #4.0;
+      rst_core_n = 1'b1;
+      rst_tx_n = 1'b1;
+      source_restart = 1'b1;
+      fill_time = -1.0;
+      fill_watch = 1'b1;
+      wait (fill_time >= 0.0);
+      if (trial == 0) begin
+        wait (lanes_sending);
+        latency = start_time - fill_time;
+        if (latency < 4.0 * tx_period)
+          fail($sformatf("bench: the lanes started %0.3f ns after the word that filled them", latency));
+      end else begin
+        #(fill_time + latency - 3.0 * tx_period - 0.05 - $realtime);
+        rst_tx_n = 1'b0;
+        @(posedge clk_tx);
+        #0.3;
+        rst_tx_n = 1'b1;
+        wait (!tx_reset_pending);
+      end
+      wait_sent(next_index + 100);
+    end
   endtask
 
   // RUN: RESET_TX
@@ -2447,19 +2500,30 @@ module garmisch_frm_tb;
     // reads below start at the first clk_apb edge after the reset, like the ID read above.
     if (frames_started == 0)
       fail("bench: no frame was counted before the APB resets");
-    apb_reset_then_expect(ADDR_FRAME_COUNT, 32'h0, "FRAME_COUNT in the first transfer after the APB reset");
+    apb_reset_then_expect(ADDR_FRAME_COUNT, 32'h0, 1, "FRAME_COUNT in the first transfer after the APB reset");
     wait_sent(next_index + 100);
-    apb_reset_then_expect(ADDR_STATUS, 32'h0, "STATUS in the first transfer after the APB reset");
+    apb_reset_then_expect(ADDR_STATUS, 32'h0, 1, "STATUS in the first transfer after the APB reset");
+    check_registers();
+    wait_sent(next_index + 100);
+    check_counts(1'b0, 1'b0);
+
+    // The same reads with their SETUP phase after the fourth clk_apb edge. The register file has
+    // left reset at that edge or leaves it at the next, so the ACCESS phase is its first or
+    // second cycle out of reset, and the reset values must still be read.
+    apb_reset_then_expect(ADDR_FRAME_COUNT, 32'h0, 4, "FRAME_COUNT in the second cycle after the APB reset");
+    wait_sent(next_index + 100);
+    apb_reset_then_expect(ADDR_STATUS, 32'h0, 4, "STATUS in the second cycle after the APB reset");
     check_registers();
     wait_sent(next_index + 100);
     check_counts(1'b0, 1'b0);
   endtask
 
-  task automatic apb_reset_then_expect(input logic [11:0] address, input logic [31:0] wanted, input string name);
+  // The transfer's SETUP phase follows the given rising clk_apb edge after rst_apb_n rises.
+  task automatic apb_reset_then_expect(input logic [11:0] address, input logic [31:0] wanted, input int edges, input string name);
     @(posedge clk_apb);
     #1.3;
     pulse(2, 3.0 * apb_period);
-    @(posedge clk_apb);
+    repeat (edges) @(posedge clk_apb);
     apb_last_edge = $realtime;
     #(APB_DRIVE_NS);
     reg_expect(address, wanted, name);
@@ -2706,7 +2770,8 @@ module garmisch_frm_tb;
     $display("%s: rst_tx_n at %0.3f ns after word %0d, the core resumed at word %0d of frame %0d, the lanes at lane word %0d",
              part_name, tx_reset_time, tx_pin_word, tx_resume_word, tx_resume_frame, last_start_index);
     if (tx_resume_word < 0)
-      fail("bench: no word was taken between the lane reset and the restart");
+      fail($sformatf("the lanes send lane word %0d after the lane reset at %0.3f ns, before the core has taken a word again",
+                     last_start_index, tx_reset_time));
     else if (last_start_index != expected)
       fail($sformatf("after the lane reset the lanes restart at lane word %0d, expected %0d", last_start_index, expected));
   endfunction
