@@ -47,6 +47,8 @@ Open in 1.0, none of which fails a check:
 - In test mode a lane reset that covers a single clk_tx edge while the lanes send lets one lane word out after the outputs have cleared. The RTL is frozen, and the plan's open items describe it.
 - The specification's limits list clk_tx at 1.216 ns, where we time 1.215 ns, and 96,000 planned cells against the estimate of 48,000 (see the plan's open items).
 
+After 1.0, the bench catches mutant 105 in its reset_core run, which brings the control mutants to 18 of 20 (CI at commit 6168b85). That commit changes the testbench only, so the design and every other figure stay as in 1.0.
+
 To rebuild the hand-off views, check out `v1.0` and run `make handoff THREADS=8`. It runs every stage that its build folder does not already hold for the same content, so a clean folder takes about 2 hours, and writes the views to `build/garmisch_frm/views/`.
 
 ## Using the repository
