@@ -385,3 +385,6 @@ ci-shift-clocks: place
 	@grep -q "chain members have no clock" $(OUT)/logs/test_shift_port_case.log || \
 	    { echo "shift clock check failed without naming the unclocked members"; exit 1; }
 	@echo "shift clock check fails with scan_en held at the port, as it must"
+
+# RELEASE 1.1 ECO
+include eco/eco.mk
