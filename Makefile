@@ -2,6 +2,7 @@
 DESIGN      := garmisch_frm
 BUILD       ?= build
 OUT         := $(BUILD)/$(DESIGN)
+FINAL       ?= 7_eco
 DESIGN_JSON ?= design.json
 THREADS     ?= 8
 ASAP7_VT    ?= LVT RVT
@@ -149,25 +150,25 @@ final: fill
 # ends.
 VIEW_CORNERS := SS TT FF
 
-views: final
+views: patch-final
 	@mkdir -p $(OUT)/views
-	cp $(OUT)/6_final.v $(OUT)/views/$(DESIGN).v
+	cp $(OUT)/$(FINAL).v $(OUT)/views/$(DESIGN).v
 	for mode in func shift; do \
-	    VIEW_MODE=$$mode $(STAGE) sdc_$$mode $(OUT)/views/$(DESIGN)_$$mode.sdc $(OUT)/hash $(OUT)/6_final.odb \
+	    VIEW_MODE=$$mode VIEW_DB=$(OUT)/$(FINAL).odb $(STAGE) sdc_$$mode $(OUT)/views/$(DESIGN)_$$mode.sdc $(OUT)/hash $(OUT)/$(FINAL).odb \
 	        constraints/garmisch_frm_$$mode.sdc flow/config.tcl flow/backend.tcl flow/views_mode.tcl -- \
 	        $(OPENROAD) -log $(OUT)/logs/7_views_$$mode.log flow/views_mode.tcl || exit 1; \
 	done
 	for corner in $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner $(STAGE) lib_$$corner $(OUT)/views/$(DESIGN)_$$corner.lib $(OUT)/hash $(OUT)/6_final.odb \
+	    VIEW_CORNER=$$corner VIEW_DB=$(OUT)/$(FINAL).odb $(STAGE) lib_$$corner $(OUT)/views/$(DESIGN)_$$corner.lib $(OUT)/hash $(OUT)/$(FINAL).odb \
 	        $(OUT)/objects/$(DESIGN)_func_model.sdc flow/config.tcl flow/backend.tcl flow/views.tcl -- \
 	        $(OPENROAD) -log $(OUT)/logs/7_views_$$corner.log flow/views.tcl || exit 1; \
 	done
 	for corner in $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner $(STAGE) min_lib_$$corner $(OUT)/views/$(DESIGN)_$${corner}_min.lib $(OUT)/hash \
-	        $(OUT)/6_final.odb $(OUT)/views/$(DESIGN)_$$corner.lib flow/config.tcl flow/backend.tcl flow/model_ports.tcl \
+	    VIEW_CORNER=$$corner VIEW_DB=$(OUT)/$(FINAL).odb $(STAGE) min_lib_$$corner $(OUT)/views/$(DESIGN)_$${corner}_min.lib $(OUT)/hash \
+	        $(OUT)/$(FINAL).odb $(OUT)/views/$(DESIGN)_$$corner.lib flow/config.tcl flow/backend.tcl flow/model_ports.tcl \
 	        flow/views_min.tcl -- $(OPENROAD) -log $(OUT)/logs/7_views_$${corner}_min.log flow/views_min.tcl || exit 1; \
 	done
-	$(MAKE) --no-print-directory check-views VIEW_GDS=$(OUT)/6_final.gds
+	$(MAKE) --no-print-directory check-views VIEW_GDS=$(OUT)/$(FINAL).gds
 
 # HAND-OFF
 # The views folder also takes the routed database, the GDS and the hold-fix
@@ -176,8 +177,8 @@ views: final
 HANDOFF := $(OUT)/views
 
 handoff: views
-	cp $(OUT)/6_final.odb $(OUT)/6_final.gds $(HANDOFF)/
-	@CHECK_DB=$(OUT)/6_final.odb $(OPENROAD) -log $(OUT)/logs/7_hold_area.log scripts/check_hold_area.tcl > /dev/null 2>&1; \
+	cp $(OUT)/$(FINAL).odb $(OUT)/$(FINAL).gds $(HANDOFF)/
+	@CHECK_DB=$(OUT)/$(FINAL).odb $(OPENROAD) -log $(OUT)/logs/7_hold_area.log scripts/check_hold_area.tcl > /dev/null 2>&1; \
 	    status=$$?; grep -vE '^\[(INFO|WARNING)' $(OUT)/logs/7_hold_area.log > $(HANDOFF)/$(DESIGN)_hold_area.txt; \
 	    cat $(HANDOFF)/$(DESIGN)_hold_area.txt; exit $$status
 	$(MAKE) --no-print-directory test-view-model test-view-gds
@@ -210,7 +211,7 @@ check-view-lef:
 	@mkdir -p $(VIEW_LOGS)
 	@$(call read_back,openroad_$(notdir $(VIEW_LEF)),env VIEW_LEF=$(VIEW_LEF) $(OPENROAD) scripts/check_lef_view.tcl)
 
-VIEW_GDS ?= $(HANDOFF)/6_final.gds
+VIEW_GDS ?= $(HANDOFF)/$(FINAL).gds
 gds_check = klayout -zz -rd design=$(DESIGN) -rd gds=$(1) -rd lef=$(VIEW_LEF) -r scripts/check_gds_view.py
 
 check-view-gds:
@@ -234,7 +235,7 @@ check-view-netlist: libs
 
 # Each corner's setup and hold views, under a top with the block's ports, must
 # give every port the slack that the routed block gives at that corner.
-model_check = env VIEW_CORNER=$(1) VIEW_DIR=$(HANDOFF) MODEL_TABLE=$(VIEW_LOGS)/model_$(1) MODEL_SIDE=$(2) $(3) \
+model_check = env VIEW_CORNER=$(1) VIEW_DB=$(OUT)/$(FINAL).odb VIEW_DIR=$(HANDOFF) MODEL_TABLE=$(VIEW_LOGS)/model_$(1) MODEL_SIDE=$(2) $(3) \
     $(OPENROAD) scripts/check_model_timing.tcl
 
 check-view-model:
@@ -356,18 +357,20 @@ include scripts/checks.mk
 signoff: views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory project-checks check-floorplan xcheck sim-depth1 || status=1; \
+	$(MAKE) --no-print-directory project-checks check-floorplan flat-timing eco-xcheck eco-sim-depth1 || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-SIGNOFF_CONFIG := signoff/garmisch_frm.toml
+# Release 1.1 is judged by the ECO's configuration. signoff/garmisch_frm.toml
+# still judges a build of release 1.0 (FINAL=6_final) from its own commit.
+SIGNOFF_CONFIG := signoff/garmisch_frm_eco.toml
 CI_CHECKS      ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-early ci-shift-clocks
 
 ci: ci-function place ci-early check-floorplan test-floorplan-check test-flow-checks ci-shift-clocks test-view-checks
 
-ci-function:
+ci-function: eco-src
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_function
 
 ci-early: place
@@ -387,4 +390,70 @@ ci-shift-clocks: place
 	@echo "shift clock check fails with scan_en held at the port, as it must"
 
 # RELEASE 1.1 ECO
+# The patch of eco/ is synthesised on its own, its changed registers are
+# mended on the routed 1.0 database, and the hold passes of the 1.0 flow run
+# again on the result. Every 1.0 stage stays as it is.
 include eco/eco.mk
+
+PATCH_OUT  := $(OUT)/patch
+ECO_JSON   := eco/design.json
+ECO_RTL     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_JSON))
+PATCH_LIBERTY = $(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_*.lib)) \
+    $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+
+.PHONY: patch-synth patch-cones patch patch-hold patch-final
+
+patch-synth: eco-src libs
+	@mkdir -p $(OUT)/eco/logs
+	RTL_FILES="$(ECO_RTL)" RTL_INC="" RTL_DEFINES="" \
+	$(STAGE) patch_synth $(OUT)/eco/1_synth.v $(OUT)/hash $(ECO_JSON) $(ECO_RTL) flow/synth.tcl -- \
+	    env OUT=$(OUT)/eco yosys -q -l $(OUT)/eco/logs/1_synth.log -c flow/synth.tcl
+
+patch-cones: patch-synth final
+	@mkdir -p $(OUT)/objects
+	$(STAGE) patch_cones $(OUT)/objects/7_patch_cones.tcl $(OUT)/hash $(OUT)/6_final.v $(OUT)/eco/1_synth.v \
+	    flow/patch_cones.py -- \
+	    sh -c "python3 flow/patch_cones.py --routed $(OUT)/6_final.v --new $(OUT)/eco/1_synth.v --inserted 'scan_out*' \
+	        --liberty $(PATCH_LIBERTY) --out $(OUT)/objects/7_patch_cones.tcl | tee $(OUT)/logs/7_patch_cones.log"
+
+patch: patch-cones
+	@mkdir -p $(PATCH_OUT)/reports $(PATCH_OUT)/objects
+	$(STAGE) patch $(PATCH_OUT)/7_1_patch_placed.odb $(OUT)/hash $(OUT)/6_final.odb $(OUT)/objects/7_patch_cones.tcl \
+	    flow/config.tcl flow/backend.tcl flow/patch.tcl -- \
+	    env OUT=$(PATCH_OUT) PATCH_IN=$(OUT)/6_final.odb PATCH_EDITS=$(OUT)/objects/7_patch_cones.tcl \
+	    PATCH_PLACED=$(PATCH_OUT)/7_1_patch_placed.odb $(OPENROAD) -log $(OUT)/logs/7_1_patch.log flow/patch.tcl
+	$(STAGE) patch_route $(OUT)/7_1_patch.odb $(OUT)/hash $(PATCH_OUT)/7_1_patch_placed.odb \
+	    flow/config.tcl flow/backend.tcl flow/eco_route.tcl $(ECO_ROUTE) -- \
+	    env OUT=$(PATCH_OUT) ECO_MODE=patch ECO_PLACED=$(PATCH_OUT)/7_1_patch_placed.odb ECO_OUT=$(OUT)/7_1_patch.odb \
+	    $(ECO_ROUTE) $(OUT)/logs/7_1_patch_route.log $(OPENROAD)
+
+# The hold passes of the 1.0 flow, unchanged, with their reports under patch/.
+define patch_pass
+	$(STAGE) patch_$(1)_spef $(PATCH_OUT)/objects/$(2).spef $(OUT)/hash $(OUT)/$(2).odb flow/config.tcl flow/extract.tcl -- \
+	    env OUT=$(PATCH_OUT) EXTRACT_IN=$(OUT)/$(2).odb EXTRACT_OUT=$(PATCH_OUT)/objects/$(2).spef \
+	    $(OPENROAD) -log $(OUT)/logs/7_2_patch_$(1)_spef.log flow/extract.tcl
+	$(STAGE) patch_$(1) $(PATCH_OUT)/7_2_$(1)_placed.odb $(OUT)/hash $(OUT)/$(2).odb $(PATCH_OUT)/objects/$(2).spef \
+	    $(SDC_FILES) constraints/garmisch_frm_shift.sdc flow/config.tcl flow/backend.tcl flow/eco.tcl -- \
+	    env OUT=$(PATCH_OUT) ECO_MODE=$(1) ECO_IN=$(OUT)/$(2).odb ECO_SPEF=$(PATCH_OUT)/objects/$(2).spef \
+	    ECO_PLACED=$(PATCH_OUT)/7_2_$(1)_placed.odb $(OPENROAD) -log $(OUT)/logs/7_2_patch_$(1).log flow/eco.tcl
+	$(STAGE) patch_$(1)_route $(3) $(OUT)/hash $(PATCH_OUT)/7_2_$(1)_placed.odb $(SDC_FILES) \
+	    constraints/garmisch_frm_shift.sdc flow/config.tcl flow/backend.tcl flow/eco_route.tcl $(ECO_ROUTE) -- \
+	    env OUT=$(PATCH_OUT) ECO_MODE=$(1) ECO_PLACED=$(PATCH_OUT)/7_2_$(1)_placed.odb ECO_OUT=$(3) \
+	    $(ECO_ROUTE) $(OUT)/logs/7_2_patch_$(1)_route.log $(OPENROAD)
+endef
+
+patch-hold: patch
+	$(call patch_pass,func,7_1_patch,$(OUT)/7_2_patch_func.odb)
+	$(call patch_pass,shift,7_2_patch_func,$(OUT)/7_2_patch_shift.odb)
+	$(call patch_pass,final,7_2_patch_shift,$(OUT)/7_2_patch.odb)
+
+patch-final: patch-hold
+	$(STAGE) patch_final $(OUT)/$(FINAL).odb $(OUT)/hash $(OUT)/7_2_patch.odb $(SDC_FILES) \
+	    flow/config.tcl flow/backend.tcl flow/patch_finish.tcl -- \
+	    env QT_QPA_PLATFORM=offscreen PATCH_IN=$(OUT)/7_2_patch.odb PATCH_FINAL=$(FINAL) \
+	    $(OPENROAD) -log $(OUT)/logs/$(FINAL).log flow/patch_finish.tcl
+	$(STAGE) patch_gds $(OUT)/$(FINAL).gds $(OUT)/hash $(OUT)/$(FINAL).def $(OUT)/objects/klayout.lyt -- \
+	    env 'GDS_ALLOW_EMPTY=fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(OUT)/$(FINAL).def \
+	    -rd in_files="$(ASAP7_GDS)" -rd seal_file= -rd out_file=$(OUT)/$(FINAL).gds \
+	    -rd tech_file=$(OUT)/objects/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py

@@ -2,7 +2,7 @@ source flow/config.tcl
 source flow/backend.tcl
 
 set corner $::env(VIEW_CORNER)
-read_db $out/6_final.odb
+read_db $::env(VIEW_DB)
 read_corners [list $corner]
 read_spef -corner $corner $out/views/$design.spef
 read_sdc $out/objects/${design}_func_model.sdc

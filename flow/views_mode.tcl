@@ -2,7 +2,7 @@ source flow/config.tcl
 source flow/backend.tcl
 
 set mode $::env(VIEW_MODE)
-read_db $out/6_final.odb
+read_db $::env(VIEW_DB)
 read_corners SS
 read_spef -corner SS $out/views/$design.spef
 set ::clock_tree_built 1

@@ -17,7 +17,7 @@ proc fail {message} {
 # The routed block with its parasitics, or the abstract with the setup and
 # hold views under a top that has the same ports.
 if {$side eq "flat"} {
-    read_db $out/6_final.odb
+    read_db $::env(VIEW_DB)
     read_corners [list $corner]
     read_spef -corner $corner $views/$design.spef
 } else {

@@ -1,9 +1,9 @@
 # PROJECT CHECKS
-CHECK_DB       ?= $(OUT)/6_final.odb
+CHECK_DB       ?= $(OUT)/$(FINAL).odb
 FLOORPLAN_DB   ?= $(OUT)/3_floorplan.odb
 # The hand-off SPEF belongs to the final database only. Any other database is
 # extracted, or estimated when it is not routed.
-CHECK_SPEF     ?= $(if $(filter $(OUT)/6_final.odb,$(CHECK_DB)),$(OUT)/views/$(DESIGN).spef)
+CHECK_SPEF     ?= $(if $(filter $(OUT)/$(FINAL).odb,$(CHECK_DB)),$(OUT)/views/$(DESIGN).spef)
 HOLD_PATTERN   ?= hold*
 CHECK_THREADS  ?= 4
 CHECK_DIR      := $(OUT)/checks
