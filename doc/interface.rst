@@ -184,6 +184,9 @@ rst_core_n alone
 rst_tx_n alone
    The read side, the lane outputs and the tx copy of the lane map clear, and UNDERFLOW_COUNT returns to 0. The core holds map_ready low and clears the write pointers and the staging. Words that were in the buffer or the pipeline are lost. After the exchange the core takes words again at the word of the frame where it stopped, and writes the buffer again from the first word whose index in the frame is a multiple of 4, so up to 3 more words are lost. From that word on every phase group has received the same number of increments, so the lanes restart together. The lane map in force is sent again, and the lanes start at 32 entries.
 
+Lane outputs in a lane reset
+   Every lane of tx_data is zero from the first rising clk_tx edge that samples the clk_tx reset state high, and stays zero while the state is high. After the state falls, the lanes send zeros until they restart as given for rst_tx_n alone, and no lane word that was read from the buffer before the reset reaches tx_data after it. In test mode the reset state is rst_tx_n itself, so the lanes clear at the first rising clk_tx edge at which rst_tx_n is low, also when the pulse covers only that edge. Release 1.0 (commit cf95e0e) sends one lane word at the edge after such a one-edge pulse if the lanes were sending. Release 1.1 does not.
+
 rst_apb_n alone
    Every register returns to its reset value, and CONTROL and the active lane map are sent to clk_core and clk_tx, so that what is read back is what is in force. FRAME_COUNT, SOF_ERROR_COUNT, UNDERFLOW_COUNT and STATUS.aligned read their reset values in the first two clk_apb cycles after the register file has left reset, and are renewed from the far side after that. The table contents keep their values. Traffic continues, with the defaults in force once they arrive.
 
