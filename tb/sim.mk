@@ -4,9 +4,13 @@ SIM_JSON     ?= design.json
 SIM_RTL      := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SIM_JSON))
 SIM_RUNS     := $(shell python3 -c 'import json, sys; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(SIM_JSON))
 SIM_MACROS   := tb/macros/fakeram_256x64.v tb/macros/fakeregfile_128x64.v
-SIM_BENCH    := tb/garmisch_frm_tb.sv
+SIM_BENCH    := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(SIM_JSON))
+SIM_XBENCH   := $(dir $(SIM_BENCH))garmisch_frm_xcheck_tb.sv
 SIM_THREADS  ?= 4
 SIM_PERIOD   ?= 1
+
+# Another description, such as the ECO's in eco/, simulates into a folder of its own.
+SIM_OUT      := $(if $(filter design.json,$(SIM_JSON)),$(BUILD),$(BUILD)/$(patsubst %/,%,$(dir $(SIM_JSON))))
 
 # The clock-gate cell is modelled from the platform's own Verilog, read in place.
 SIM_CELLS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -32,22 +36,22 @@ define sim_runs
 	done; exit $$failed
 endef
 
-sim: vectors
-	$(call sim_runs,$(BUILD)/sim,)
+sim: vectors $(SIM_BENCH)
+	$(call sim_runs,$(SIM_OUT)/sim,)
 
-sim-depth1: vectors
-	$(call sim_runs,$(BUILD)/sim-depth1,+define+FRM_LANE_STAGE_DEPTH=1)
+sim-depth1: vectors $(SIM_BENCH)
+	$(call sim_runs,$(SIM_OUT)/sim-depth1,+define+FRM_LANE_STAGE_DEPTH=1)
 
 # FOUR-STATE CHECK
 XCHECK_ARGS ?=
 
-xcheck:
-	@mkdir -p $(BUILD)/xcheck
-	iverilog -g2012 -o $(BUILD)/xcheck/xcheck.vvp -s garmisch_frm_xcheck_tb \
-	    $(SIM_RTL) $(SIM_MACROS) $(SIM_CELLS) tb/garmisch_frm_xcheck_tb.sv > $(BUILD)/xcheck/build.log 2>&1 \
-	    || { tail -20 $(BUILD)/xcheck/build.log; exit 1; }
-	vvp -n $(BUILD)/xcheck/xcheck.vvp $(XCHECK_ARGS) > $(BUILD)/xcheck/run.log 2>&1; tail -4 $(BUILD)/xcheck/run.log
-	@grep -qx 'XCHECK PASS' $(BUILD)/xcheck/run.log
+xcheck: $(SIM_XBENCH)
+	@mkdir -p $(SIM_OUT)/xcheck
+	iverilog -g2012 -o $(SIM_OUT)/xcheck/xcheck.vvp -s garmisch_frm_xcheck_tb \
+	    $(SIM_RTL) $(SIM_MACROS) $(SIM_CELLS) $(SIM_XBENCH) > $(SIM_OUT)/xcheck/build.log 2>&1 \
+	    || { tail -20 $(SIM_OUT)/xcheck/build.log; exit 1; }
+	vvp -n $(SIM_OUT)/xcheck/xcheck.vvp $(XCHECK_ARGS) > $(SIM_OUT)/xcheck/run.log 2>&1; tail -4 $(SIM_OUT)/xcheck/run.log
+	@grep -qx 'XCHECK PASS' $(SIM_OUT)/xcheck/run.log
 
 # MODEL
 vectors:
