@@ -1,3 +1,18 @@
+--- a/rtl/frm_lane_map.sv
++++ b/rtl/frm_lane_map.sv
+@@ -27,9 +27,11 @@
+   end
+ 
+   // SELECTION
++  // The lane reset clears the selection too. In test mode a reset can cover a single edge, and
++  // the word read before it would otherwise reach tx_data at the next edge.
+   for (genvar p = 0; p < LANES; p++) begin : g_physical
+     always_ff @(posedge clk) begin
+-      selected[p] <= read_valid ? logical[lane_map[4*p +: 4]] : '0;
++      selected[p] <= (read_valid && !rst) ? logical[lane_map[4*p +: 4]] : '0;
+     end
+   end
+ 
 --- a/tb/garmisch_frm_tb.sv
 +++ b/tb/garmisch_frm_tb.sv
 @@ -854,11 +854,53 @@
