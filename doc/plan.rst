@@ -347,4 +347,4 @@ Open items
   ========= ================================================ ======================================================================
 
   The first three were compared cycle by cycle against the unmutated netlist at every port over 18 random runs of 150 us each (normal and test-mode resets, overlapping and short pulses, heavy underflow traffic), outside the bench, and never differed. Since release 1.0 the bench catches 105 in its reset_core run, which places a one-edge lane reset in test mode on the second or third clk_tx edge before the lanes start. With it the mutant check catches 27 of 30 and 18 of 20 in control logic (CI at commit 6168b85).
-- Test-mode lane reset. In test mode the reset pins act directly, so a lane reset can cover a single clk_tx edge. If such a pulse comes while the lanes are sending, the next lane word still leaves after the output registers have cleared, because the lane selection registers have no reset. In functional operation the reset synchronizers stretch every pulse, so this cannot happen there. It was found outside the bench, with "the lanes send lane word 21 after the lane reset at 10662.860 ns, before the core has taken a word again". The interface does not specify lane output during test-mode resets, and the RTL is frozen, so this stands as a known limitation of release 1.0. The bench does not check it.
+- Test-mode lane reset. The lane word that left after a one-edge lane reset in test mode is fixed in release 1.1 by the lane reset patch (eco/lane_reset.patch).
