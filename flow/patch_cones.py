@@ -139,6 +139,7 @@ class Circuit:
                     self.loads[net].append((instance, pin))
         self.seeds = seeds
         self.values = {}
+        self.supports = {}
         self.functions = {}
 
     def resolve(self, net):
@@ -188,10 +189,11 @@ class Circuit:
             key = self.cut_key(current)
             if key == "undriven":
                 self.values[current] = 0
+                self.supports[current] = 0
                 stack.pop()
                 continue
             if key is not None:
-                self.values[current] = self.seeds(key)
+                self.values[current], self.supports[current] = self.seeds(key)
                 stack.pop()
                 continue
             instance, pin = self.driver[current]
@@ -199,6 +201,7 @@ class Circuit:
             function, inputs = self.function(master, pin)
             missing = []
             arguments = {}
+            support = 0
             for name in inputs:
                 source = self.resolve(connections.get(name) or "1'b0")
                 if source in ("1'b0", "1'h0"):
@@ -207,12 +210,14 @@ class Circuit:
                     arguments[name] = MASK
                 elif source in self.values:
                     arguments[name] = self.values[source]
+                    support |= self.supports[source]
                 else:
                     missing.append(source)
             if missing:
                 stack.extend(missing)
                 continue
             self.values[current] = function(arguments)
+            self.supports[current] = support
             stack.pop()
         return self.values[net]
 
@@ -251,9 +256,11 @@ def main():
     keys = {}
     generator = random.Random(1)
 
+    # Each cut point has a random value and a bit of its own in the support
+    # masks, which tell what a net depends on.
     def seeds(key):
         if key not in keys:
-            keys[key] = generator.getrandbits(WIDTH)
+            keys[key] = (generator.getrandbits(WIDTH), 1 << len(keys))
         return keys[key]
 
     routed = Circuit(read_netlist(args.routed, cells), cells, seeds)
@@ -278,36 +285,45 @@ def main():
           f"{len(missing)} only in the routed netlist")
 
     # ROUTED SIGNATURES
-    # Buffers and hold cells repeat a signature: the net nearest the source
-    # is kept, since its driver is the original logic.
+    # A net is known by its values and its support together, because a rare
+    # difference (a wide compare, say) leaves the values alike. Buffers and
+    # hold cells repeat a signature: the net nearest the source is kept, since
+    # its driver is the original logic.
     for net in list(routed.driver) + routed.inputs:
         routed.value(net)
     known = {}
-    for net, signature in routed.values.items():
-        if rare(signature):
+    for net, value in routed.values.items():
+        if rare(value):
             continue
-        if signature not in known:
+        signature = (value, routed.supports[net])
+        other = known.get(signature)
+        if other is None:
             known[signature] = net
-        else:
-            other = known[signature]
-            if routed.cut_key(net) is not None and routed.cut_key(other) is None:
-                known[signature] = net
-            elif routed.cut_key(other) is None and depth_to_source(routed, net) < depth_to_source(routed, other):
-                known[signature] = net
+        elif routed.cut_key(net) is not None and routed.cut_key(other) is None:
+            known[signature] = net
+        elif routed.cut_key(other) is None and depth_to_source(routed, net) < depth_to_source(routed, other):
+            known[signature] = net
+
+    def fingerprint(circuit, net):
+        net = circuit.resolve(net)
+        return (circuit.value(net), circuit.supports.get(net, 0))
+
+    def complement(signature):
+        return (signature[0] ^ MASK, signature[1])
+
+    def constant(signature):
+        return signature[0] in (0, MASK)
 
     # EDITS
     edits = Edits(args.prefix)
 
     def copy(net):
         net = new.resolve(net)
-        signature = new.value(net)
+        signature = fingerprint(new, net)
         if net in edits.copied:
             return edits.copied[net]
-        if signature in known:
-            edits.copied[net] = edits.reference("routed", known[signature], signature)
-            return edits.copied[net]
-        if signature == 0 or signature == MASK:
-            edits.copied[net] = edits.reference("constant", 1 if signature else 0, signature)
+        if signature in known or constant(signature):
+            edits.copied[net] = copy_known(signature)
             return edits.copied[net]
         key = new.cut_key(net)
         if key is not None:
@@ -323,6 +339,11 @@ def main():
         edits.copied[net] = created
         return created
 
+    def copy_known(signature):
+        if constant(signature):
+            return edits.reference("constant", 1 if signature[0] else 0, signature)
+        return edits.reference("routed", known[signature], signature)
+
     # A net of a given signature: one that the routed netlist has, a copy
     # from the new netlist, or else an inverter on the complement.
     inverters = {}
@@ -330,24 +351,19 @@ def main():
     def provide(signature, invert=True):
         if signature in inverters:
             return inverters[signature]
-        if signature in known or signature in (0, MASK):
+        if signature in known or constant(signature):
             return copy_known(signature)
         if signature in candidates:
             return copy(candidates[signature])
-        if not invert or signature ^ MASK not in known and signature ^ MASK not in candidates:
+        opposite = complement(signature)
+        if not invert or opposite not in known and opposite not in candidates:
             return None
-        if signature not in inverters:
-            source = provide(signature ^ MASK, False)
-            cell = edits.create(args.inverter)
-            edits.connect(cell, "A", source)
-            inverters[signature] = edits.new_net(signature)
-            edits.connect(cell, "Y", inverters[signature])
+        source = provide(opposite, False)
+        cell = edits.create(args.inverter)
+        edits.connect(cell, "A", source)
+        inverters[signature] = edits.new_net(signature)
+        edits.connect(cell, "Y", inverters[signature])
         return inverters[signature]
-
-    def copy_known(signature):
-        if signature in (0, MASK):
-            return edits.reference("constant", 1 if signature else 0, signature)
-        return edits.reference("routed", known[signature], signature)
 
     # NEW LOGIC
     # Nets of the new netlist with no equal in the routed one can feed a
@@ -362,8 +378,8 @@ def main():
             if current in levels:
                 stack.pop()
                 continue
-            signature = new.value(current)
-            if signature in known or signature in (0, MASK) or current not in new.driver \
+            signature = fingerprint(new, current)
+            if signature in known or constant(signature) or current not in new.driver \
                     or new.cut_key(current) is not None:
                 levels[current] = 0
                 stack.pop()
@@ -381,21 +397,23 @@ def main():
 
     candidates = {}
     for net in new.driver:
-        signature = new.value(net)
-        if signature not in known and not rare(signature) and signature not in candidates \
+        signature = fingerprint(new, net)
+        if signature not in known and not rare(signature[0]) and signature not in candidates \
                 and new.cut_key(net) is None:
             candidates[signature] = net
     ordered = [signature for signature, _ in sorted(candidates.items(), key=lambda item: (level(item[1]), item[1]))]
     print(f"new-only nets: {len(ordered)}")
 
+    # MENDING
+    # The gate that drives a changed endpoint keeps its place when rewiring
+    # one of its inputs gives the new function over the same support.
     rewired = 0
     copied = 0
     used = []
     for point in changed:
-        target = new.value(new_points[point])
+        target, target_support = fingerprint(new, new_points[point])
         net = routed.resolve(routed_points[point])
         inverted = False
-        # Through buffers and hold cells to the logic that drives the endpoint.
         while net in routed.driver:
             instance, pin = routed.driver[net]
             master, connections = routed.instances[instance]
@@ -413,12 +431,18 @@ def main():
             master, connections = routed.instances[instance]
             if not routed.is_cut(master):
                 function, inputs = routed.function(master, pin)
-                arguments = {name: routed.value(connections.get(name) or "1'b0") for name in inputs}
+                arguments = {name: fingerprint(routed, connections.get(name) or "1'b0") for name in inputs}
                 for signature in used + ordered:
                     for name in inputs:
-                        for trial_signature in (signature, signature ^ MASK):
-                            trial = dict(arguments)
-                            trial[name] = trial_signature
+                        others = 0
+                        for other, (_, support) in arguments.items():
+                            if other != name:
+                                others |= support
+                        if others | signature[1] != target_support:
+                            continue
+                        for trial_signature in (signature, complement(signature)):
+                            trial = {other: value for other, (value, _) in arguments.items()}
+                            trial[name] = trial_signature[0]
                             if function(trial) == goal:
                                 edits.rewire(instance, name, provide(trial_signature), connections.get(name))
                                 if signature not in used:
@@ -433,10 +457,9 @@ def main():
             rewired += 1
             continue
         instance, pin = point.split("/", 1) if not point.startswith("port:") else (None, point[5:])
-        source = copy(new_points[point])
         if instance is None:
             raise SystemExit(f"output {pin} changed and has no gate to rewire")
-        edits.rewire(instance, pin, source, routed_points[point])
+        edits.rewire(instance, pin, copy(new_points[point]), routed_points[point])
         copied += 1
     lift(edits, routed, cells, lambda signature: provide(signature, False))
     print(f"changed endpoints: {rewired} by one rewired input, {copied} by a copied cone")
@@ -466,7 +489,8 @@ def lift(edits, routed, cells, provide):
             if expression == "A":
                 source = net
             elif expression == "!A":
-                source = provide(edits.signatures[net] ^ MASK)
+                signature = edits.signatures[net]
+                source = provide((signature[0] ^ MASK, signature[1]))
                 if source is None:
                     continue
             else:
