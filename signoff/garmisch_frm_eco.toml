@@ -6,8 +6,9 @@ patience = 4
 [vars]
 out = "build/garmisch_frm"    # -D out=FOLDER judges another build of the same commit
 
-# Release 1.1 is an ECO on the routed 1.0 database: the lane reset patch in
-# eco/ and a larger hold margin. files.synth is the patched RTL's synthesis.
+# Release 1.1 is an ECO on the routed 1.0 database, 6_final: the lane reset
+# patch of eco/, then the hold passes of the 1.0 flow again. files.synth is the
+# synthesis of the patched RTL.
 [files]
 synth = "$out/eco/1_synth.v"
 odb = "$out/7_eco.odb"
@@ -16,5 +17,4 @@ gds = "$out/7_eco.gds"
 [frozen]
 start = "$out/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "to be filled in"
+reason = "release 1.1 is an ECO on the routed 1.0 database: new cells for the lane reset patch and the hold passes, placed in free sites, with only their nets and their neighbours' nets routed again"
