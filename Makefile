@@ -368,7 +368,7 @@ CI_CHECKS      ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-early ci-shift-clocks
 
-ci: ci-function place ci-early check-floorplan test-floorplan-check test-flow-checks ci-shift-clocks test-view-checks
+ci: ci-function place ci-early check-floorplan test-floorplan-check test-flow-checks ci-shift-clocks test-view-checks test-eco-bench
 
 ci-function: eco-src
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_function
