@@ -118,3 +118,68 @@ test-checks: libs
 	$(call expect_failure,scan enable low,env CHECK_THREADS=$(CHECK_THREADS) sh scripts/check_scan.sh \
 	    $(CASE_DIR)/scan_enable_low.odb $(CASE_DIR)/scan_enable_low,$(CASE_DIR)/scan_enable_low.log,^ +5 .*FAIL$$)
 	@echo "every project check fails on its bad input"
+
+# FLAT TOP
+# Two instances of the routed block under one top, each with the hand-off
+# SPEF and the hand-off SDC of the mode, against the block alone and against
+# the Liberty views at the same corner. Every corner and mode is timed in
+# sessions of its own, and all of them run before the target fails.
+FLAT_VIEWS   ?= $(OUT)/views
+FLAT_NETLIST ?= $(FLAT_VIEWS)/$(DESIGN).v
+FLAT_SPEF    ?= $(FLAT_VIEWS)/$(DESIGN).spef
+FLAT_DRIVER  := BUFx12f_ASAP7_75t_SL
+FLAT_DIR     := $(CHECK_DIR)/flat_top
+FLAT_STA     := timeout 3600 sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+# $(1) corner, $(2) mode, $(3) folder, $(4) extra settings; fails after the summary
+define flat_run
+	for side in alone pair views; do \
+	    env FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SIDE=$$side FLAT_TABLE=$(3)/$(1)_$(2) FLAT_VIEWS=$(FLAT_VIEWS) \
+	        FLAT_NETLIST=$(FLAT_NETLIST) FLAT_SPEF=$(FLAT_SPEF) FLAT_TOP=$(3)/$(DESIGN)_pair.v \
+	        FLAT_TOP_SPEF=$(3)/$(DESIGN)_pair.spef FLAT_DRIVER=$(FLAT_DRIVER) $(4) \
+	        $(FLAT_STA) scripts/check_flat_top.tcl > $(3)/$(1)_$(2)_$$side.log 2>&1 || grep -h '^FAIL' $(3)/$(1)_$(2)_$$side.log; \
+	done; \
+	env FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SIDE=summary FLAT_TABLE=$(3)/$(1)_$(2) FLAT_VIEWS=$(FLAT_VIEWS) \
+	    FLAT_SUMMARY=$(3)/flat_top_$(1)_$(2).txt $(FLAT_STA) scripts/check_flat_top.tcl > $(3)/$(1)_$(2)_summary.log 2>&1; \
+	status=$$?; cat $(3)/$(1)_$(2)_summary.log; [ $$status -eq 0 ]
+endef
+
+.PHONY: flat-timing test-flat-timing
+
+flat-timing: libs
+	@mkdir -p $(FLAT_DIR)
+	@python3 scripts/flat_top_netlist.py $(FLAT_NETLIST) $(FLAT_DIR)/$(DESIGN)_pair.v $(DESIGN) $(FLAT_DRIVER) \
+	    $(FLAT_SPEF) $(FLAT_DIR)/$(DESIGN)_pair.spef
+	@failed=""; \
+	for corner in $(VIEW_CORNERS); do \
+	    for mode in $(VIEW_MODES); do \
+	        rm -f $(FLAT_DIR)/$${corner}_$$mode.* $(FLAT_DIR)/flat_top_$${corner}_$$mode.txt; \
+	        start=$$(date +%s); \
+	        { $(call flat_run,$${corner},$${mode},$(FLAT_DIR)); } || failed="$$failed $$corner/$$mode"; \
+	        echo "$$corner $$mode took $$(( $$(date +%s) - start )) s"; \
+	        cp $(FLAT_DIR)/flat_top_$${corner}_$$mode.txt $(CHECK_DIR)/ 2>/dev/null; \
+	    done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FLAT TIMING FAIL:$$failed"; exit 1; fi; \
+	echo "FLAT TIMING PASS"
+
+# The check must fail on a top whose second instance has no SPEF, and on one
+# whose second instance has its clock leaves derated late by 2.0, which must
+# turn internal hold negative.
+FLAT_CASES := $(FLAT_DIR)/cases
+
+test-flat-timing: libs
+	@mkdir -p $(FLAT_CASES)
+	@python3 scripts/flat_top_netlist.py $(FLAT_NETLIST) $(FLAT_CASES)/$(DESIGN)_pair.v $(DESIGN) $(FLAT_DRIVER) \
+	    $(FLAT_SPEF) $(FLAT_CASES)/$(DESIGN)_pair.spef
+	@for fault in "FLAT_SKIP_SPEF=u_line1:^FAIL u_line1 has no parasitics" \
+	        "FLAT_EXTRA_SDC=tests/cases/flat_late_leaves.sdc:^FAIL internal hold slack of u_line1"; do \
+	    setting=$${fault%%:*}; message=$${fault#*:}; \
+	    rm -f $(FLAT_CASES)/FF_func.*; \
+	    if { $(call flat_run,FF,func,$(FLAT_CASES),$$setting); } > $(FLAT_CASES)/$${setting%%=*}.log 2>&1; then \
+	        echo "flat timing passed a bad input: $$setting"; exit 1; \
+	    fi; \
+	    grep -E "$$message" $(FLAT_CASES)/$${setting%%=*}.log || \
+	        { echo "flat timing failed on $$setting without naming the cause, see $(FLAT_CASES)/$${setting%%=*}.log"; exit 1; }; \
+	    echo "flat timing fails on $$setting, as it must"; \
+	done
