@@ -142,11 +142,13 @@ final: fill
 	    -r $(FLOW_HOME)/util/def2stream.py
 
 # HAND-OFF VIEWS
-# Each timing view is written in a session with one corner, because with
-# several loaded every view takes the slow clock-to-output. The models from
-# write_timing_model carry the latest output arrivals only, so each corner
-# also gets a min view for hold. Every view is read back before the stage
-# ends.
+# Each timing model is written in a session with one corner, because with
+# several loaded every view takes the slow clock-to-output. write_timing_model
+# leaves out the derates and carries the latest output arrivals only, so a
+# second session per corner finishes the model into the setup view, whose
+# input checks take the derate share, and a min view for hold. That stage is
+# stamped on the min view, so it runs again when the setup view is missing.
+# Every view is read back before the stage ends.
 VIEW_CORNERS := SS TT FF
 
 views: final
@@ -158,14 +160,16 @@ views: final
 	        $(OPENROAD) -log $(OUT)/logs/7_views_$$mode.log flow/views_mode.tcl || exit 1; \
 	done
 	for corner in $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner $(STAGE) lib_$$corner $(OUT)/views/$(DESIGN)_$$corner.lib $(OUT)/hash $(OUT)/6_final.odb \
-	        $(OUT)/objects/$(DESIGN)_func_model.sdc flow/config.tcl flow/backend.tcl flow/views.tcl -- \
+	    VIEW_CORNER=$$corner $(STAGE) model_$$corner $(OUT)/objects/$(DESIGN)_$${corner}_model.lib $(OUT)/hash \
+	        $(OUT)/6_final.odb $(OUT)/objects/$(DESIGN)_func_model.sdc flow/config.tcl flow/backend.tcl flow/views.tcl -- \
 	        $(OPENROAD) -log $(OUT)/logs/7_views_$$corner.log flow/views.tcl || exit 1; \
 	done
 	for corner in $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner $(STAGE) min_lib_$$corner $(OUT)/views/$(DESIGN)_$${corner}_min.lib $(OUT)/hash \
-	        $(OUT)/6_final.odb $(OUT)/views/$(DESIGN)_$$corner.lib flow/config.tcl flow/backend.tcl flow/model_ports.tcl \
-	        flow/views_min.tcl -- $(OPENROAD) -log $(OUT)/logs/7_views_$${corner}_min.log flow/views_min.tcl || exit 1; \
+	    [ -f $(OUT)/views/$(DESIGN)_$$corner.lib ] || rm -f $(OUT)/views/$(DESIGN)_$${corner}_min.lib; \
+	    VIEW_CORNER=$$corner $(STAGE) lib_$$corner $(OUT)/views/$(DESIGN)_$${corner}_min.lib $(OUT)/hash \
+	        $(OUT)/6_final.odb $(OUT)/objects/$(DESIGN)_$${corner}_model.lib $(OUT)/views/$(DESIGN)_func.sdc \
+	        flow/config.tcl flow/backend.tcl flow/model_ports.tcl flow/views_min.tcl -- \
+	        $(OPENROAD) -log $(OUT)/logs/7_views_$${corner}_min.log flow/views_min.tcl || exit 1; \
 	done
 	$(MAKE) --no-print-directory check-views VIEW_GDS=$(OUT)/6_final.gds
 

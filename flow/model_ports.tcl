@@ -23,3 +23,12 @@ set model_load 4
 set_load $model_load [get_ports $model_outputs]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_false_path -hold -from [get_ports {rst_core_n rst_tx_n rst_apb_n}]
+
+# DERATES
+# The set_timing_derate commands of the block's hand-off SDC.
+proc block_derates {sdc_file} {
+    set stream [open $sdc_file]
+    set commands [lsearch -all -inline -glob [split [read $stream] "\n"] {set_timing_derate *}]
+    close $stream
+    return $commands
+}

@@ -55,6 +55,16 @@ if {$side eq "flat"} {
 
 source flow/model_ports.tcl
 
+# DERATES
+# The block's derates on both sides, as a top applies them. On the views they
+# reach the delay arcs, and the input checks already hold their share.
+foreach command [block_derates $views/${design}_func.sdc] {
+    if {$side eq "model" && [string match "*get_lib_cells*" $command]} {
+        continue
+    }
+    eval $command
+}
+
 # PORT SLACKS
 set ports [lsort [concat $model_inputs $model_outputs]]
 set slacks [dict create]
