@@ -32,3 +32,12 @@ proc block_derates {sdc_file} {
     close $stream
     return $commands
 }
+
+# INPUT TRANSITIONS
+# Every input takes the transition that the model stage wrote the views at.
+set transitions $out/objects/${design}_$::env(VIEW_CORNER)_slews.sdc
+if {![file readable $transitions]} {
+    puts "FAIL no input transitions at $transitions"
+    exit 1
+}
+read_sdc $transitions

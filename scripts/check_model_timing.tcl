@@ -53,6 +53,9 @@ if {$side eq "flat"} {
     link_design ${design}_model_top
 }
 
+# PORTS
+# Both sides take the clocks, loads and input transitions that the views
+# were written with.
 source flow/model_ports.tcl
 
 # DERATES
