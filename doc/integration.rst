@@ -1,7 +1,7 @@
 Garmisch-FRM integration notes
 ==============================
 
-Garmisch-FRM is hardened flat as garmisch_frm, and the processor places two instances of it, one per 400G line. These notes give what the top needs to place, supply, clock, time and test the block. Every figure comes from run r06, the closing run of commit 8aa8dac (SIGNOFF PASS), unless another run is named. Run r07, the release run of 1.0 at commit 8a66778, rebuilt the same routed netlist and DEF byte for byte, so its figures are the same. The ports and registers themselves are specified in the Garmisch-FRM interface.
+Garmisch-FRM is hardened flat as garmisch_frm, and the processor places two instances of it, one per 400G line. These notes give what the top needs to place, supply, clock, time and test the block. Release 1.1 is an ECO on the routed database of release 1.0, and its figures come from run r11, the release run of 1.1, unless another run is named. The ECO added 3 cells and moved none, so the outline, pins, clock trees and grid are 1.0's, and so are the figures of r06 and r07 that these notes still quote for them. The ports and registers themselves are specified in the Garmisch-FRM interface.
 
 Outline and orientation
 -----------------------
@@ -78,7 +78,24 @@ All figures are in ps. The four clocks are asynchronous to one another, and ever
 
 clk_pt only clocks the two pass-through stages. The DSP launches pt_in_data and the deframer captures pt_out_data on their own clk_pt trees. Their budgets (below) count from the block's mean clk_pt arrival of 137.9 ps at SS, so a neighbour whose register clock arrives later than that by some amount loses that amount of its setup budget on the path into the block, and gains it on the path out, and the reverse holds for hold. Neighbours built to the same 350 ps insertion limit, with their mean arrival near 138 ps at SS (97 ps at FF), use the budgets as they stand.
 
-The worst hold slack inside the block is +1.0 ps at FF, on a scan-in step in clk_core, which is the ECO's margin. The constraints drive every clock pin with a BUFx2. With a BUFx24 (8 ps of slew at clk_core) or an HB1xp67 (30 ps) there instead, the worst and the twentieth worst hold slack between registers at FF moved by less than 0.01 ps on r06's database, so the slew of the top's clock at the pins does not take the margin. Flat timing of a top with the block's netlist and SPEF has not been run, so effects that only a top shows, such as coupling to wires routed over the block, are not covered.
+The worst hold slack inside the block is +1.1 ps at FF, on a scan-in step in clk_core, which is the ECO's margin. The constraints drive every clock pin with a BUFx2. With a BUFx24 (8 ps of slew at clk_core) or an HB1xp67 (30 ps) there instead, the worst and the twentieth worst hold slack between registers at FF moved by less than 0.01 ps on r06's database, so the slew of the top's clock at the pins does not take the margin.
+
+Two instances, timed flat
+-------------------------
+
+``make flat-timing`` times a top with two instances, u_line0 and u_line1, each with the final netlist and the hand-off SPEF read with ``read_spef -path``, at SS, TT and FF in func and shift. Every block port has a top port of its own, the neighbours stay outside, and the hand-off SDC of the mode is read once per instance, so the budgets count from each instance's own reference registers. Each clock pin is driven by a BUFx12f_ASAP7_75t_SL. The block's own trees end in that buffer, and each clock pin feeds one, so a top tree built with the same settings reaches the pin from such a leaf.
+
+In run r08 on release 1.0's database, internal setup and hold in the top equalled the block alone at every corner and mode, with the worst hold at +1.00 ps at FF in both. The driver delays launch and capture alike (3.9 and 3.75 ps at FF), and CRPR takes back all but 0.18 ps of the spread. The ECO therefore kept its hold margin of 1 ps. On the database of release 1.1 (run r11) the flat top gave these internal slacks, in ps, identical for both instances:
+
+====== ========== ========= =========== ==========
+Corner Setup func Hold func Setup shift Hold shift
+====== ========== ========= =========== ==========
+SS     +124.69    +21.78    +732.25     +21.78
+TT     +388.73    +9.35     +815.93     +9.35
+FF     +431.07    +1.12     +859.43     +1.12
+====== ========== ========= =========== ==========
+
+Port slacks in the flat top were within 0.2 ps (FF) to 1.4 ps (SS) of the block alone, the flat top being the better side, in r08 and again in r11. The one exception is scan_en setup in shift, 2.0 ps (SS) to 3.75 ps (FF) worse flat, because its bound (``set_max_delay`` from scan_en) has no capture clock and so counts the top driver's insertion in full. No wire of the top was extracted, so coupling to top routes over or beside the block is not covered, and an MY instance was not timed.
 
 Port budgets
 ------------
@@ -103,9 +120,11 @@ scan_in, scan_en, scan_out      clk_core  4 / 0 ns               4 / 0 ns       
 
 An output delay of -30 ps at minimum is the lanes' 30 ps of output hold. The worst setup slack over all paths is +141.8 ps in func and +224.4 ps in shift, and the worst hold slack +1.0 ps at FF in both modes, so every budget above is met. The last column gives the tightest port figures that sign-off names, and a dash means that no port path was the worst of its kind.
 
-Every input is driven by a BUFx2 in the constraints and every output loaded with 4 fF. The Liberty views (SS, TT and FF, func mode) are written from the same constraints without the driving cell, because the timing model would otherwise count it into every arc. Their arcs therefore start and end at the pins and hold the block's clock insertion, and the top times the block from them against its own clock arrival at the block's pins. The views were each written in a session with one corner loaded, so the FF view holds the fast clock-to-output.
+Every input is driven by a BUFx2 in the constraints and every output loaded with 4 fF. The Liberty views (SS, TT and FF, func mode) are written from the same constraints without the driving cell, because the timing model would otherwise count it into every arc. Their arcs therefore start and end at the pins and hold the block's clock insertion, and the top times the block from them against its own clock arrival at the block's pins. Each view is written in a session with one corner loaded, so the FF view holds the fast clock-to-output.
 
-write_timing_model gives each output arc one delay table, taken from the latest arrival, and the top would read it for hold as well. Each corner therefore has a second view for hold, garmisch_frm_SS_min.lib and so on, in which every output arc is moved down to its pin's earliest arrival at 4 fF (plus the pin capacitance that the view gives), with the load slope as written. In OpenSTA the top reads the pair as ``read_liberty -corner FF -max garmisch_frm_FF.lib`` and ``read_liberty -corner FF -min garmisch_frm_FF_min.lib``. With the setup view alone, the outputs would look this much later than they are on r06's database:
+write_timing_model leaves the SDC's derates out of the model, and a top derates only the delay arcs of a cell, never its setup and hold checks. Since release 1.1 the views stage therefore adds each input's derate share of the block's own data and clock paths to that input's setup and hold checks (up to 32.0 ps at SS, 22.4 ps at TT and 17.3 ps at FF on 1.0's database, run r08). The top must still apply its own OCV derates to the block's delay arcs, as to any cell.
+
+The model also gives each output arc one delay table, taken from the latest arrival. Each corner therefore has a second view for hold, garmisch_frm_SS_min.lib and so on, in which every output arc is moved down to its own earliest arrival at 4 fF (plus the pin capacitance that the view gives), with the load slope as written. Release 1.0 moved every arc of a pin to the pin's earliest arrival, which pulled the clock arcs of apb_pready, apb_pslverr and apb_prdata down to combinational arcs from inputs, up to 152 ps too early. In OpenSTA the top reads the pair as ``read_liberty -corner FF -max garmisch_frm_FF.lib`` and ``read_liberty -corner FF -min garmisch_frm_FF_min.lib``. With the setup view alone, the outputs would look this much later than they are on r06's database:
 
 =============== ==================== ==================== ====================
 Outputs         SS                   TT                   FF
@@ -119,9 +138,11 @@ apb_pslverr     58.7 ps              39.0 ps              28.8 ps
 apb_prdata      133.5 to 228.8 ps    94.0 to 154.1 ps     68.0 to 112.9 ps
 =============== ==================== ==================== ====================
 
-The input arcs, setup and hold, are the same in both views. Where a pin has several output arcs, the min view gives all of them the earliest one's arrival, which is pessimistic for hold on the later ones. This affects apb_prdata, whose latest arc (from apb_paddr) lies up to 403 ps above its earliest at SS.
+The input arcs are the same in both views.
 
-``make handoff`` places each corner's pair of views under a top with the block's ports and compares every port's setup and hold slack with the routed block's at the same corner, on the hand-off SPEF and with every clock at its pin. On r06's database the largest difference was 1.19 ps at SS, 1.13 ps at TT and 1.03 ps at FF, all on pt_out_data setup, against a tolerance of 2 ps.
+``make views`` places each corner's pair of views under a top with the block's ports and compares every port's setup and hold slack with the routed block's at the same corner, on the hand-off SPEF, with the block's derates on both sides and every clock at its pin. In r11 the largest difference was 1.25 ps at SS, 1.19 ps at TT and 1.08 ps at FF, against a tolerance of 2 ps.
+
+write_timing_model gives constraints and delay tables that depend on the load alone, so the slew of the top's drivers cannot enter a view afterwards. Release 1.0 wrote the views with an ideal edge at every pin, and against the flat top of two instances they read 2.2 to 3.5 ps optimistic on port setup at SS and up to 2.1 ps pessimistic on scan\_ hold at TT (r08). Since release 1.1 the views stage takes each input's transition under the top's driver on the pin's own wire from the hand-off SPEF, and writes the model at it: a BUFx12f_ASAP7_75t_SL at each clock pin, as the block's own trees end in, and the constraints' BUFx2_ASAP7_75t_R at each data pin. That gives 7.4 to 8.2 ps at the clock pins at SS (4.8 to 5.1 ps at FF) and a median of 15.7 ps at the data pins (7.5 ps at FF). Against the flat top with the same drivers, the views then read within 1.66 ps of flat timing in every port group, corner and check (r10 on 1.0's database, and r11 on 1.1's). The largest difference left is scan\_ hold, which the views read up to 1.66 ps optimistic at scan_in[4], because OpenSTA counts the pin's wire behind a set transition as 1.4 ps longer than behind the driver itself. A top with other drivers was not timed against these views; a top whose port margins are tighter than these differences should time the block flat, with ``make flat-timing`` as the example.
 
 Resets
 ------
@@ -132,9 +153,11 @@ Each domain has its own active-low reset pin, asserted asynchronously and releas
 Pin         What the ports show
 =========== ===============================================================================================
 rst_core_n  map_ready falls at the clock edge at which the core enters reset. The lanes send zeros after at most 8 words already under way. After release and the exchange with clk_tx, map_ready rises, the frame counter waits for the next map_sof, and the lanes restart at 32 entries.
-rst_tx_n    The lanes send zeros. The core holds map_ready low and drops what was buffered. After the exchange the lanes restart together, and up to 3 more words are dropped to realign the lanes.
+rst_tx_n    The lanes send zeros from the first clk_tx edge at which the block is in lane reset. The core holds map_ready low and drops what was buffered. After the exchange the lanes restart together, and up to 3 more words are dropped to realign the lanes.
 rst_apb_n   apb_pready falls at the edge at which the register file enters reset. Every register returns to its reset value, and the defaults go to the core and the lanes. Traffic continues.
 =========== ===============================================================================================
+
+In test mode the reset pins act directly, so a lane reset can cover a single clk_tx edge. Release 1.0 sent one more lane word at the edge after such a pulse if the lanes were sending. Release 1.1 clears the lane selection in lane reset too, so the lanes stay zero from the first edge with rst_tx_n low until they restart.
 
 A reset pulse of any width is seen, also while the clock is stopped. The top may assert and release the three pins in any order, because each side of the lane buffer waits for the other in the exchange, and the register file sends its values again whenever a far side leaves reset. At power-up the host should program CONTROL, the overhead tables and the lane map before the mapper starts sending.
 
@@ -164,14 +187,14 @@ The hold-fix cells by the clock of the endpoint that they serve, from the projec
 ========= ======= ========== ================================
 Clock     Cells   Area um2   Share of standard-cell area
 ========= ======= ========== ================================
-clk_core  2,243   163.4      2.27%
+clk_core  2,244   163.4      2.27%
 clk_tx    208     15.2       0.21%
 clk_pt    29      2.1        0.03%
 clk_apb   20      1.5        0.02%
-all       2,500   182.1      2.53%
+all       2,501   182.2      2.53%
 ========= ======= ========== ================================
 
-The standard-cell area is 7,193.4 um2 in 46,016 cells. The largest class by endpoint is the map_data inputs (1.16%), which meet their 0 ps minimum input delay at registers next to the pins.
+The standard-cell area is 7,193.6 um2 in 46,019 cells. The largest class by endpoint is the map_data inputs (1.16%), which meet their 0 ps minimum input delay at registers next to the pins.
 
 Estimates
 ---------

@@ -348,3 +348,4 @@ Open items
 
   The first three were compared cycle by cycle against the unmutated netlist at every port over 18 random runs of 150 us each (normal and test-mode resets, overlapping and short pulses, heavy underflow traffic), outside the bench, and never differed. Since release 1.0 the bench catches 105 in its reset_core run, which places a one-edge lane reset in test mode on the second or third clk_tx edge before the lanes start. With it the mutant check catches 27 of 30 and 18 of 20 in control logic (CI at commit 6168b85).
 - Test-mode lane reset. The lane word that left after a one-edge lane reset in test mode is fixed in release 1.1 by the lane reset patch (eco/lane_reset.patch).
+- Views at the pins. Release 1.0 wrote the Liberty views with an ideal edge at every pin, and against flat timing of two instances they read 2.2 to 3.5 ps optimistic on port setup at SS and up to 2.1 ps pessimistic on scan\_ hold at TT (run r08), over the model check's 2 ps. Release 1.1 writes them at the transitions of a BUFx12f clock driver and a BUFx2 data driver, and they read within 1.66 ps of flat timing (run r10). Left open: scan\_ hold reads up to 1.66 ps optimistic on the views, and a top with other drivers has not been timed against them.

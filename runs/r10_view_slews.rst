@@ -1,5 +1,5 @@
 r10: input transitions of the views
-==================================
+===================================
 
 The Liberty views of garmisch_frm are written by write_timing_model, one session per corner, and then finished into a setup view and a min view. We rebuilt them with the fix of commit 4ab18cd from release 1.0's routed database (r07's build), with 1.0's hand-off SPEF and netlist, and timed them with `make flat-timing` against the flat top of r08. Every figure below comes from this run unless another run is named.
 
