@@ -39,13 +39,13 @@ Releases are named by commit, because a tag does not travel with every copy of t
 | Version | Commit | Flow of commit | Run | Verdict | Closed | Left open |
 |---|---|---|---|---|---|---|
 | 1.0 | cf95e0e | 8a66778 | r07 | SIGNOFF PASS, `--release` PASS | every target, sign-off and release bars, hand-off views read back, integration notes | see "Open in 1.0" |
-| 1.1 | this commit | 6a5a99a | r11 | SIGNOFF PASS, `--release` PASS | lane word after a one-edge test-mode lane reset (ECO), flat timing of two instances, views with derates, per-arc min arrivals and the transitions of the top's drivers | see "Open in 1.1" |
+| 1.1 | 2118c24 | 6a5a99a | r11 | SIGNOFF PASS, `--release` PASS | lane word after a one-edge test-mode lane reset (ECO), flat timing of two instances, views with derates, per-arc min arrivals and the transitions of the top's drivers | see "Open in 1.1" |
 
 `make signoff` from a clean checkout took 2 hours 18 minutes at 8 threads for 1.0 (r07) and 5 hours 15 minutes at 8 threads for 1.1 (r11, on another machine of the same kind). A clean `make signoff` of 1.0 at cf95e0e, run as a new user would on another machine of the same kind, took 4 hours 21 minutes at 8 threads with every figure of `runs/signoff.csv` unchanged, so the time varies between machines by a factor of two or so. A first release run of 1.1 (r09, at commit eb1a241, before the views took the drivers' transitions) passed its sign-off run and the project's checks, and was cut off when its machine shut down during the flat timing.
 
 ### Release 1.1
 
-Release 1.1 is the commit that adds the record of run r11. Its flow is that of commit 6a5a99a, where run r11 gave SIGNOFF PASS from a clean checkout, and the release commit adds only documents and run records to it. Release 1.1 changes the routed database of 1.0 by script and does not run the flow again from synthesis. `make signoff` rebuilds 1.0's database, `6_final`, with 1.0's unchanged scripts and then runs the ECO stages, which write `7_eco`:
+Release 1.1 is commit 2118c24. Its flow is that of commit 6a5a99a, where run r11 gave SIGNOFF PASS from a clean checkout, and the release commit adds only documents and run records to it. Release 1.1 changes the routed database of 1.0 by script and does not run the flow again from synthesis. `make signoff` rebuilds 1.0's database, `6_final`, with 1.0's unchanged scripts and then runs the ECO stages, which write `7_eco`:
 
 - `eco-src` applies `eco/lane_reset.patch` to a copy of `rtl/` and `tb/` in `build/eco/src`. The lane reset now also clears the lane selection in frm_lane_map, and the bench's run reset_tx gains one-edge lane resets in test mode while the lanes send, checked at every clk_tx edge. On 1.0's RTL that check fails (`make test-eco-bench`): `lane word 632 leaves at 22802.515 ns, after the lane reset edge at 22801.300 ns and before the lanes may restart`.
 - `patch-synth` synthesises the patched copy. Its netlist is the ECO's `files.synth`.
