@@ -10,6 +10,9 @@ REPAIR_VT   ?= SLVT
 ABC_DELAY   ?= 850
 LIB_DIR     := $(BUILD)/asap7/lib
 PLATFORM    := $(FLOW_HOME)/platforms/asap7
+ifeq ($(wildcard $(PLATFORM)/lib/NLDM),)
+$(error FLOW_HOME must name the OpenROAD flow scripts with the asap7 platform; $(PLATFORM)/lib/NLDM is missing)
+endif
 
 export DESIGN OUT THREADS ASAP7_VT REPAIR_VT ABC_DELAY LIB_DIR
 
@@ -303,8 +306,11 @@ test-view-checks:
 check-floorplan: place
 	$(OPENROAD) -log $(OUT)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
-# The check must fail on a database with one macro flipped, and on a floorplan
-# whose die is larger than the fixed outline.
+# The check must fail on a database with one macro flipped, on a floorplan
+# whose die is larger than the fixed outline, and on a chain cut at its first
+# scan input. It must still pass with the loads of each flop output listed in
+# reverse. That order is not part of the netlist, and it differed between
+# two placements of the same commit.
 test-floorplan-check: place
 	@mkdir -p $(OUT)/tests
 	$(OPENROAD) -log $(OUT)/logs/flip_macro.log tests/cases/flip_macro.tcl
@@ -323,6 +329,21 @@ test-floorplan-check: place
 	@grep -q "FAIL.*outline" $(OUT)/logs/check_grown_die.log || \
 	    { echo "floorplan check failed without naming the outline"; exit 1; }
 	@echo "floorplan check fails on a die larger than the outline, as it must"
+	@SOURCE_DB=$(OUT)/5_place.odb BAD_DB=$(OUT)/tests/cut_chain.odb $(OPENROAD) -log $(OUT)/logs/cut_chain.log \
+	    tests/cases/cut_chain.tcl > /dev/null || { tail -5 $(OUT)/logs/cut_chain.log; exit 1; }
+	@if CHECK_DB=$(OUT)/tests/cut_chain.odb $(OPENROAD) -log $(OUT)/logs/check_cut_chain.log \
+	        scripts/check_floorplan.tcl > /dev/null; then \
+	    echo "floorplan check passed a cut scan chain"; exit 1; \
+	fi
+	@grep -q "FAIL scan chains .*scan_in.3. reaches no scan_out" $(OUT)/logs/check_cut_chain.log || \
+	    { echo "floorplan check failed without naming chain 3"; exit 1; }
+	@echo "floorplan check fails on a cut scan chain, as it must"
+	@SOURCE_DB=$(OUT)/5_place.odb BAD_DB=$(OUT)/tests/reversed_loads.odb $(OPENROAD) -log $(OUT)/logs/reversed_loads.log \
+	    tests/cases/reversed_loads.tcl > /dev/null || { tail -5 $(OUT)/logs/reversed_loads.log; exit 1; }
+	@CHECK_DB=$(OUT)/tests/reversed_loads.odb $(OPENROAD) -log $(OUT)/logs/check_reversed_loads.log \
+	    scripts/check_floorplan.tcl > /dev/null || \
+	    { grep FAIL $(OUT)/logs/check_reversed_loads.log; echo "floorplan check lost a chain when the loads were reversed"; exit 1; }
+	@echo "floorplan check follows every chain with the loads of each flop reversed, as it must"
 
 # FLOW CHECKS
 # Each of the flow's own stops must fail on a bad input: a constraint that

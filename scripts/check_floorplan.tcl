@@ -214,23 +214,44 @@ item "pass-through pins aligned" [expr {$apart == 0}] "$apart bits with pt_in_da
 
 # SCAN CHAINS
 # Follows each chain from scan_in through scan flops, lockup latches and
-# repair buffers to its scan_out.
+# repair buffers to its scan_out. A flop output also drives functional loads,
+# some through buffers of their own, so every buffer and latch branch is
+# searched, and the step ends at the scan inputs and scan_out ports it reaches.
 proc next_step {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        set pin [[$iterm getMTerm] getName]
-        if {[string match SDFH* $master] && $pin eq "SI"} {
-            lappend found [list flop $inst [[$inst findITerm QN] getNet]]
-        } elseif {[string match DLL* $master] && $pin eq "D"} {
-            lappend found [list latch $inst [[$inst findITerm Q] getNet]]
-        } elseif {[regexp {^(BUF|INV)} $master]} {
-            lappend found [list buffer $inst [[$inst findITerm Y] getNet]]
+    set flops {}
+    set ports {}
+    set seen [dict create]
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend ports [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDFH* $master] && $pin eq "SI"} {
+                lappend flops [list $inst [[$inst findITerm QN] getNet]]
+                continue
+            }
+            set output NULL
+            if {[string match DLL* $master] && $pin eq "D"} {
+                set output [[$inst findITerm Q] getNet]
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                set output [[$inst findITerm Y] getNet]
+            }
+            if {$output ne "NULL"} {
+                lappend queue $output
+            }
         }
     }
-    return $found
+    return [list $flops $ports]
 }
 
 set chained [dict create]
@@ -242,33 +263,22 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set length 0
     set end ""
     for {set step 0} {$net ne "NULL" && $step < 200000} {incr step} {
-        set out_port ""
-        foreach bterm [$net getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} {
-                set out_port [$bterm getName]
-            }
-        }
-        if {$out_port ne ""} {
-            set end $out_port
+        lassign [next_step $net] flops ports
+        if {[llength $flops] == 0 && [llength $ports] == 1} {
+            set end [lindex $ports 0]
             break
         }
-        set steps [next_step $net]
-        set flops [lsearch -all -inline -index 0 $steps flop]
-        set others [lsearch -all -inline -not -index 0 $steps flop]
-        set chosen [lindex [concat $flops $others] 0]
-        if {$chosen eq "" || [llength $flops] > 1} {
+        if {[llength $flops] != 1 || [llength $ports] != 0} {
             break
         }
-        lassign $chosen kind inst net
-        if {$kind eq "flop"} {
-            if {[dict exists $chained $inst]} break
-            dict set chained $inst $chain
-            incr length
-        }
+        lassign [lindex $flops 0] inst net
+        if {[dict exists $chained $inst]} break
+        dict set chained $inst $chain
+        incr length
     }
     lappend chain_lengths $length
     if {$end ne "scan_out\[$chain\]"} {
-        lappend broken "scan_in\[$chain\] reaches [expr {$end eq "" ? "no scan_out" : $end}]"
+        lappend broken "scan_in\[$chain\] reaches [expr {$end eq "" ? "no scan_out" : $end}] after $length flops"
     }
 }
 set scan_flops 0
