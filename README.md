@@ -56,6 +56,8 @@ Release 1.1 is commit 2118c24. Its flow is that of commit 6a5a99a, where run r11
 
 The frozen check against `6_final` keeps the ports, pins, pin order, outline, clock trees and placement: all six were kept, with 3 cells added (the two of the patch and one hold buffer), none removed, resized or moved, and 51 nets routed again. Equivalence with the patched synthesis and with the patched RTL passed.
 
+After the release, CI on commit 6dadb00 failed in the floorplan check (r12). On CI's placement the check followed chain 0 from its last flop down a functional inverter, because it took the first load that the net listed. Commit fb5ff6f makes the check search every branch, and the design did not change.
+
 Open in 1.1, none of which fails a check:
 - DRC ran on 51 of the die's 252 windows, as signoff draws them.
 - The macros have typical views only, so the timing of macro paths, the power and the IR drop are estimates. Glitch power is left out.
