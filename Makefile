@@ -473,7 +473,7 @@ patch-hold: patch
 	$(call patch_pass,final,7_2_patch_shift,$(OUT)/7_2_patch.odb)
 
 patch-final: patch-hold
-	$(STAGE) patch_final $(OUT)/$(FINAL).odb $(OUT)/hash $(OUT)/7_2_patch.odb $(SDC_FILES) \
+	$(STAGE) patch_finish $(OUT)/$(FINAL).odb $(OUT)/hash $(OUT)/7_2_patch.odb $(SDC_FILES) \
 	    flow/config.tcl flow/backend.tcl flow/patch_finish.tcl -- \
 	    env QT_QPA_PLATFORM=offscreen PATCH_IN=$(OUT)/7_2_patch.odb PATCH_FINAL=$(FINAL) \
 	    $(OPENROAD) -log $(OUT)/logs/$(FINAL).log flow/patch_finish.tcl
