@@ -56,7 +56,7 @@ Release 1.1 is commit 2118c24. Its flow is that of commit 6a5a99a, where run r11
 
 The frozen check against `6_final` keeps the ports, pins, pin order, outline, clock trees and placement: all six were kept, with 3 cells added (the two of the patch and one hold buffer), none removed, resized or moved, and 51 nets routed again. Equivalence with the patched synthesis and with the patched RTL passed.
 
-After the release, CI on commit 6dadb00 failed in the floorplan check (r12). On CI's placement the check followed chain 0 from its last flop down a functional inverter, because it took the first load that the net listed. Commit fb5ff6f makes the check search every branch, and the design did not change.
+After the release, CI on commit 6dadb00 failed in the floorplan check (r12). On CI's placement the check followed chain 0 from its last flop down a functional inverter, because it took the first load that the net listed. Commit fb5ff6f makes the check search every branch, and the design did not change. `make signoff` at commits 49b810e and 70b0590, on a copy of r11's build folder, passed again with the same figures and rebuilt 7_eco byte for byte (r13). These runs did not start from an empty build folder.
 
 Open in 1.1, none of which fails a check:
 - DRC ran on 51 of the die's 252 windows, as signoff draws them.
