@@ -64,6 +64,7 @@ Open in 1.1, none of which fails a check:
 - Hold at FF has +1.1 ps of slack, the ECO's margin. Flat timing of two instances gave the same internal hold as the block alone; top wires and coupling were not included.
 - The Liberty views are written at the transitions that a BUFx12f at each clock pin and a BUFx2 at each data pin give. Against the flat top with those drivers they read within 1.66 ps of flat timing (r10 and r11), the model check's tolerance being 2 ps; the largest difference left is scan\_ hold, up to 1.66 ps optimistic, from the way the pin's wire is counted. A top with other drivers was not timed against the views.
 - The bench leaves 3 of 30 mutants and 2 of 20 in control logic alive (limits 4 and 6). The plan's open items trace each one to the ports.
+- CI's placement listed the loads of a net in another order than the placement on this machine type (r12), so CI's databases may differ from r11's in other ways as well. That was not measured.
 - The specification's limits list clk_tx at 1.216 ns, where we time 1.215 ns, and 96,000 planned cells against the estimate of 48,000 (see the plan's open items).
 
 To rebuild the hand-off views of 1.1, check out its commit and run `make handoff THREADS=8`. It runs every stage that its build folder does not already hold for the same content and writes the views to `build/garmisch_frm/views/`. The views of 1.0 come from its own commit in the same way.
