@@ -2,7 +2,7 @@
 DESIGN      := garmisch_frm
 BUILD       ?= build
 OUT         := $(BUILD)/$(DESIGN)
-FINAL       ?= 7_eco
+FINAL       ?= 6_final
 DESIGN_JSON ?= design.json
 THREADS     ?= 8
 ASAP7_VT    ?= LVT RVT
@@ -155,7 +155,7 @@ final: fill
 # Every view is read back before the stage ends.
 VIEW_CORNERS := SS TT FF
 
-views: patch-final
+views: final
 	@mkdir -p $(OUT)/views
 	cp $(OUT)/$(FINAL).v $(OUT)/views/$(DESIGN).v
 	for mode in func shift; do \
@@ -382,20 +382,18 @@ include scripts/checks.mk
 signoff: views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory project-checks check-floorplan flat-timing eco-xcheck eco-sim-depth1 || status=1; \
+	$(MAKE) --no-print-directory project-checks check-floorplan flat-timing xcheck sim-depth1 || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# Release 1.1 is judged by the ECO's configuration. signoff/garmisch_frm.toml
-# still judges a build of release 1.0 (FINAL=6_final) from its own commit.
-SIGNOFF_CONFIG := signoff/garmisch_frm_eco.toml
+SIGNOFF_CONFIG := signoff/garmisch_frm.toml
 CI_CHECKS      ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-early ci-shift-clocks
 
-ci: ci-function place ci-early check-floorplan test-floorplan-check test-flow-checks ci-shift-clocks test-view-checks test-eco-bench
+ci: ci-function place ci-early check-floorplan test-floorplan-check test-flow-checks ci-shift-clocks test-view-checks test-lane-reset-bench
 
-ci-function: eco-src
+ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_function
 
 ci-early: place
@@ -414,71 +412,24 @@ ci-shift-clocks: place
 	    { echo "shift clock check failed without naming the unclocked members"; exit 1; }
 	@echo "shift clock check fails with scan_en held at the port, as it must"
 
-# RELEASE 1.1 ECO
-# The patch of eco/ is synthesised on its own, its changed registers are
-# mended on the routed 1.0 database, and the hold passes of the 1.0 flow run
-# again on the result. Every 1.0 stage stays as it is.
-include eco/eco.mk
+# LANE RESET CHECK
+# The bench must fail on the lane map of release 1.0, which let a lane word
+# out after a one-edge lane reset in test mode, in run reset_tx and with the
+# lane reset checker's own message.
+LANE_TEST_DIR   := $(BUILD)/lane_reset_test
+LANE_TEST_PATCH := tests/cases/lane_map_1_0.patch
+LANE_TEST_EXPECT := leaves at .* after the lane reset edge at .* before the lanes may restart
 
-PATCH_OUT  := $(OUT)/patch
-ECO_JSON   := eco/design.json
-ECO_RTL     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_JSON))
-PATCH_LIBERTY = $(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_*.lib)) \
-    $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+.PHONY: test-lane-reset-bench
 
-.PHONY: patch-synth patch-cones patch patch-hold patch-final
-
-patch-synth: eco-src libs
-	@mkdir -p $(OUT)/eco/logs
-	RTL_FILES="$(ECO_RTL)" RTL_INC="" RTL_DEFINES="" \
-	$(STAGE) patch_synth $(OUT)/eco/1_synth.v $(OUT)/hash $(ECO_JSON) $(ECO_RTL) flow/synth.tcl -- \
-	    env OUT=$(OUT)/eco yosys -q -l $(OUT)/eco/logs/1_synth.log -c flow/synth.tcl
-
-patch-cones: patch-synth final
-	@mkdir -p $(OUT)/objects
-	$(STAGE) patch_cones $(OUT)/objects/7_patch_cones.tcl $(OUT)/hash $(OUT)/6_final.v $(OUT)/eco/1_synth.v \
-	    flow/patch_cones.py -- \
-	    sh -c "python3 flow/patch_cones.py --routed $(OUT)/6_final.v --new $(OUT)/eco/1_synth.v --inserted 'scan_out*' \
-	        --liberty $(PATCH_LIBERTY) --out $(OUT)/objects/7_patch_cones.tcl | tee $(OUT)/logs/7_patch_cones.log"
-
-patch: patch-cones
-	@mkdir -p $(PATCH_OUT)/reports $(PATCH_OUT)/objects
-	$(STAGE) patch $(PATCH_OUT)/7_1_patch_placed.odb $(OUT)/hash $(OUT)/6_final.odb $(OUT)/objects/7_patch_cones.tcl \
-	    flow/config.tcl flow/backend.tcl flow/patch.tcl -- \
-	    env OUT=$(PATCH_OUT) PATCH_IN=$(OUT)/6_final.odb PATCH_EDITS=$(OUT)/objects/7_patch_cones.tcl \
-	    PATCH_PLACED=$(PATCH_OUT)/7_1_patch_placed.odb $(OPENROAD) -log $(OUT)/logs/7_1_patch.log flow/patch.tcl
-	$(STAGE) patch_route $(OUT)/7_1_patch.odb $(OUT)/hash $(PATCH_OUT)/7_1_patch_placed.odb \
-	    flow/config.tcl flow/backend.tcl flow/eco_route.tcl $(ECO_ROUTE) -- \
-	    env OUT=$(PATCH_OUT) ECO_MODE=patch ECO_PLACED=$(PATCH_OUT)/7_1_patch_placed.odb ECO_OUT=$(OUT)/7_1_patch.odb \
-	    $(ECO_ROUTE) $(OUT)/logs/7_1_patch_route.log $(OPENROAD)
-
-# The hold passes of the 1.0 flow, unchanged, with their reports under patch/.
-define patch_pass
-	$(STAGE) patch_$(1)_spef $(PATCH_OUT)/objects/$(2).spef $(OUT)/hash $(OUT)/$(2).odb flow/config.tcl flow/extract.tcl -- \
-	    env OUT=$(PATCH_OUT) EXTRACT_IN=$(OUT)/$(2).odb EXTRACT_OUT=$(PATCH_OUT)/objects/$(2).spef \
-	    $(OPENROAD) -log $(OUT)/logs/7_2_patch_$(1)_spef.log flow/extract.tcl
-	$(STAGE) patch_$(1) $(PATCH_OUT)/7_2_$(1)_placed.odb $(OUT)/hash $(OUT)/$(2).odb $(PATCH_OUT)/objects/$(2).spef \
-	    $(SDC_FILES) constraints/garmisch_frm_shift.sdc flow/config.tcl flow/backend.tcl flow/eco.tcl -- \
-	    env OUT=$(PATCH_OUT) ECO_MODE=$(1) ECO_IN=$(OUT)/$(2).odb ECO_SPEF=$(PATCH_OUT)/objects/$(2).spef \
-	    ECO_PLACED=$(PATCH_OUT)/7_2_$(1)_placed.odb $(OPENROAD) -log $(OUT)/logs/7_2_patch_$(1).log flow/eco.tcl
-	$(STAGE) patch_$(1)_route $(3) $(OUT)/hash $(PATCH_OUT)/7_2_$(1)_placed.odb $(SDC_FILES) \
-	    constraints/garmisch_frm_shift.sdc flow/config.tcl flow/backend.tcl flow/eco_route.tcl $(ECO_ROUTE) -- \
-	    env OUT=$(PATCH_OUT) ECO_MODE=$(1) ECO_PLACED=$(PATCH_OUT)/7_2_$(1)_placed.odb ECO_OUT=$(3) \
-	    $(ECO_ROUTE) $(OUT)/logs/7_2_patch_$(1)_route.log $(OPENROAD)
-endef
-
-patch-hold: patch
-	$(call patch_pass,func,7_1_patch,$(OUT)/7_2_patch_func.odb)
-	$(call patch_pass,shift,7_2_patch_func,$(OUT)/7_2_patch_shift.odb)
-	$(call patch_pass,final,7_2_patch_shift,$(OUT)/7_2_patch.odb)
-
-patch-final: patch-hold
-	$(STAGE) patch_finish $(OUT)/$(FINAL).odb $(OUT)/hash $(OUT)/7_2_patch.odb $(SDC_FILES) \
-	    flow/config.tcl flow/backend.tcl flow/patch_finish.tcl -- \
-	    env QT_QPA_PLATFORM=offscreen PATCH_IN=$(OUT)/7_2_patch.odb PATCH_FINAL=$(FINAL) \
-	    $(OPENROAD) -log $(OUT)/logs/$(FINAL).log flow/patch_finish.tcl
-	$(STAGE) patch_gds $(OUT)/$(FINAL).gds $(OUT)/hash $(OUT)/$(FINAL).def $(OUT)/objects/klayout.lyt -- \
-	    env 'GDS_ALLOW_EMPTY=fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(OUT)/$(FINAL).def \
-	    -rd in_files="$(ASAP7_GDS)" -rd seal_file= -rd out_file=$(OUT)/$(FINAL).gds \
-	    -rd tech_file=$(OUT)/objects/klayout.lyt -rd layer_map= \
-	    -r $(FLOW_HOME)/util/def2stream.py
+test-lane-reset-bench: vectors
+	@rm -rf $(LANE_TEST_DIR) && mkdir -p $(LANE_TEST_DIR) && cp -r rtl $(LANE_TEST_DIR)/
+	@patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(LANE_TEST_DIR) < $(LANE_TEST_PATCH)
+	$(SIM_VERILATOR) --Mdir $(LANE_TEST_DIR)/obj $(addprefix $(LANE_TEST_DIR)/,$(SIM_RTL)) $(SIM_MACROS) $(SIM_CELLS) $(SIM_BENCH) \
+	    > $(LANE_TEST_DIR)/build.log 2>&1 || { tail -20 $(LANE_TEST_DIR)/build.log; exit 1; }
+	@timeout 600 $(LANE_TEST_DIR)/obj/garmisch_frm_tb +test=reset_tx +period_ns=$(SIM_PERIOD) > $(LANE_TEST_DIR)/reset_tx.log 2>&1; \
+	grep -q '^BENCH FAIL' $(LANE_TEST_DIR)/reset_tx.log || \
+	    { echo "test-lane-reset-bench: the bench does not fail on the lane map of release 1.0"; exit 1; }; \
+	grep -m 1 -E '$(LANE_TEST_EXPECT)' $(LANE_TEST_DIR)/reset_tx.log || \
+	    { echo "test-lane-reset-bench: run reset_tx fails on the lane map of release 1.0 without the lane reset message"; exit 1; }; \
+	echo "test-lane-reset-bench: the lane reset check fails on the lane map of release 1.0, as it must"

@@ -27,9 +27,11 @@ module frm_lane_map
   end
 
   // SELECTION
+  // The lane reset clears the selection too. In test mode a reset can cover a single edge, and
+  // the word read before it would otherwise reach tx_data at the next edge.
   for (genvar p = 0; p < LANES; p++) begin : g_physical
     always_ff @(posedge clk) begin
-      selected[p] <= read_valid ? logical[lane_map[4*p +: 4]] : '0;
+      selected[p] <= (read_valid && !rst) ? logical[lane_map[4*p +: 4]] : '0;
     end
   end
 

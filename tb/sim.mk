@@ -9,7 +9,7 @@ SIM_XBENCH   := $(dir $(SIM_BENCH))garmisch_frm_xcheck_tb.sv
 SIM_THREADS  ?= 4
 SIM_PERIOD   ?= 1
 
-# Another description, such as the ECO's in eco/, simulates into a folder of its own.
+# Another description simulates into a folder of its own.
 SIM_OUT      := $(if $(filter design.json,$(SIM_JSON)),$(BUILD),$(BUILD)/$(patsubst %/,%,$(dir $(SIM_JSON))))
 
 # The clock-gate cell is modelled from the platform's own Verilog, read in place.
