@@ -372,6 +372,7 @@ include tb/sim.mk
 
 # PROJECT CHECKS
 include scripts/checks.mk
+include scripts/equiv.mk
 
 # SIGN-OFF
 # Every stage from a clean checkout to GDS and the hand-off views, the sign-off
@@ -382,7 +383,7 @@ include scripts/checks.mk
 signoff: views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory project-checks check-floorplan flat-timing xcheck sim-depth1 || status=1; \
+	$(MAKE) --no-print-directory project-checks check-floorplan flat-timing xcheck sim-depth1 equiv-rtl-1-1 test-equiv-rtl || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

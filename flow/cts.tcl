@@ -19,21 +19,34 @@ detailed_placement
 
 # MACRO CLOCK PINS
 # The tree builder would give the macros a tree of their own, clocked well
-# ahead of the registers. Their clock pins leave the clock nets here and join
-# the register trees once those are built.
+# ahead of the registers. Each macro clock pin comes through a clock gate of
+# its wrapper, whose clock input leaves the clock net here and joins the
+# register tree once that is built. A pin straight on a clock net leaves it
+# the same way.
 set clock_ports [lmap clock [all_clocks] {get_name $clock}]
 set taken_off {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getName] in $clock_ports} {
-            lappend taken_off [list $iterm [$net getName]]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+        if {[$net getName] in $clock_ports} {
+            lappend taken_off [list $iterm [$net getName] ""]
             $iterm disconnect
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+        set gate [$driver getInst]
+        set gate_clock [[$gate findITerm CLK] getNet]
+        if {$gate_clock ne "NULL" && [$gate_clock getName] in $clock_ports} {
+            lappend taken_off [list $iterm [$gate_clock getName] $gate]
+            [$gate findITerm CLK] disconnect
+            $net setSigType CLOCK
         }
     }
 }
-puts "macro clock pins taken off: [llength $taken_off]"
+puts "macro clock pins taken off: [llength $taken_off], [llength [lsearch -all -not -index 2 $taken_off {}]] of them behind a clock gate"
 
 # TREES
 # Clusters of up to 30 sinks keep the leaf slew near 25 ps. Their diameter is
@@ -192,7 +205,8 @@ foreach clock_port [lmap clock [all_clocks] {get_name [get_property $clock sourc
 # tree net one level above the leaf buffers whose leaves lie nearest to it.
 # The pin then arrives about with the leaves. Picking the net by arrival
 # instead gave long wires to the pins, and moving taps up the tree slowed the
-# registers below the nets that took them.
+# registers below the nets that took them. A pin behind a clock gate has the
+# gate itself in the tap's place.
 proc leaf_parents {net} {
     set found {}
     set leaves {}
@@ -213,11 +227,16 @@ proc leaf_parents {net} {
     return $found
 }
 
+# An ICGx1 and a tap buffer after it took 64 to 83 ps at SS, where the tap
+# alone takes about 20, so the gates at the macros are an SLVT ICGx5, which
+# drives the pin's 25 fF by itself.
 set tap_master [[ord::get_db] findMaster $clock_buffer]
+set macro_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 set tap_offset [expr {round(($macro_halo + 0.5) * [$block getDbUnitsPerMicron])}]
 set tap_index 0
+set gated_taps {}
 foreach entry $taken_off {
-    lassign $entry iterm clock
+    lassign $entry iterm clock gate
     set inst [$iterm getInst]
     lassign [lrange [$iterm getAvgXY] end-1 end] pin_x pin_y
     set best ""
@@ -235,19 +254,141 @@ foreach entry $taken_off {
 
     set macro_box [$inst getBBox]
     set outward [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
-    set tap [odb::dbInst_create $block $tap_master "macro_clock_tap_$tap_index"]
-    $tap setLocation [expr {$pin_x + $outward * $tap_offset - ($outward < 0 ? [$tap_master getWidth] : 0)}] $pin_y
-    $tap setPlacementStatus PLACED
-    set tap_net [odb::dbNet_create $block "macro_clock_tap_${tap_index}_net"]
-    $tap_net setSigType CLOCK
-    [$tap findITerm A] connect $parent
-    [$tap findITerm Y] connect $tap_net
-    $iterm connect $tap_net
-    puts "[$inst getName]/[[$iterm getMTerm] getName] tapped from [$parent getName]"
-    incr tap_index
+    if {$gate eq ""} {
+        set tap [odb::dbInst_create $block $tap_master "macro_clock_tap_$tap_index"]
+        $tap setLocation [expr {$pin_x + $outward * $tap_offset - ($outward < 0 ? [$tap_master getWidth] : 0)}] $pin_y
+        $tap setPlacementStatus PLACED
+        set tap_net [odb::dbNet_create $block "macro_clock_tap_${tap_index}_net"]
+        $tap_net setSigType CLOCK
+        [$tap findITerm A] connect $parent
+        [$tap findITerm Y] connect $tap_net
+        $iterm connect $tap_net
+        incr tap_index
+    } else {
+        $gate swapMaster $macro_gate_master
+        $gate setLocation [expr {$pin_x + $outward * $tap_offset - ($outward < 0 ? [$macro_gate_master getWidth] : 0)}] $pin_y
+        $gate setPlacementStatus PLACED
+        [$gate findITerm CLK] connect $parent
+        lappend gated_taps [list $gate $inst $iterm $clock]
+    }
+    puts "[$inst getName]/[[$iterm getMTerm] getName] tapped from [$parent getName][expr {$gate eq "" ? "" : " through [$gate getName]"}]"
 }
 detailed_placement
 estimate_parasitics -placement
+
+# GATED TAP LEVELS
+# Each gate's clock input then moves to the clock net, within 40 um, whose
+# driver brings the pin nearest the mean arrival of its clock's registers.
+# The estimate adds to the driver's arrival the gate's delay from the leaf
+# parent net and 0.8 ps per um of extra stub, as measured on the first trial.
+set stub_reach [expr {round(40 * [$block getDbUnitsPerMicron])}]
+set stub_delay_per_dbu [expr {0.8 / [$block getDbUnitsPerMicron]}]
+proc driver_pin {net} {
+    set driver [$net getFirstOutput]
+    return [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+}
+
+foreach clock [lsort -unique [lmap entry $gated_taps {lindex $entry 3}]] {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    set register_mean($clock) [expr {$total / $count}]
+}
+
+set clock_nets {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lappend clock_nets [list $net [$driver getInst]]
+}
+
+set moves {}
+foreach entry $gated_taps {
+    lassign $entry gate inst iterm clock
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set current [[$gate findITerm CLK] getNet]
+    lassign [$gate getLocation] gate_x gate_y
+    lassign [[[$current getFirstOutput] getInst] getLocation] x y
+    set current_stub [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    set offset [expr {[get_property [get_pins $pin_name] arrival_max_rise] - [get_property [driver_pin $current] arrival_max_rise]}]
+    set best ""
+    foreach candidate $clock_nets {
+        lassign $candidate net driver
+        if {$net ne $current && ![string match "*${clock}*" [$net getName]]} continue
+        lassign [$driver getLocation] x y
+        set stub [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$stub > $stub_reach && $net ne $current} continue
+        set estimate [expr {[get_property [driver_pin $net] arrival_max_rise] + $offset + ($stub - $current_stub) * $stub_delay_per_dbu}]
+        set miss [expr {abs($estimate - $register_mean($clock))}]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+            set best [list $miss $net]
+        }
+    }
+    lappend moves [list $gate [lindex $best 1]]
+}
+foreach move $moves {
+    lassign $move gate net
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $net
+}
+estimate_parasitics -placement
+
+# FAR GATED TAPS
+# Beside some macros the tree has only leaf nets, and from those a gated pin
+# came 40 to 52 ps after its clock's register mean (r15). Such a gate gets a
+# clock buffer of its own beside the driver of an earlier net, which then
+# carries the long wire to the gate. The estimate takes that buffer at 15 ps
+# and 0.25 ps per um of wire.
+set late_limit 15.0
+set stub_index 0
+foreach entry $gated_taps {
+    lassign $entry gate inst iterm clock
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set pin_arrival [get_property [get_pins $pin_name] arrival_max_rise]
+    if {$pin_arrival - $register_mean($clock) <= $late_limit} continue
+    set gate_delay [expr {$pin_arrival - [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]}]
+    lassign [$gate getLocation] gate_x gate_y
+    set best ""
+    foreach candidate $clock_nets {
+        lassign $candidate net driver
+        if {![string match "*${clock}*" [$net getName]]} continue
+        lassign [$driver getLocation] x y
+        set wire_um [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double([$block getDbUnitsPerMicron])}]
+        set estimate [expr {[get_property [driver_pin $net] arrival_max_rise] + 15.0 + 0.25 * $wire_um + $gate_delay}]
+        set miss [expr {abs($estimate - $register_mean($clock))}]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+            set best [list $miss $net $driver $estimate]
+        }
+    }
+    lassign $best miss net driver estimate
+    set stub [odb::dbInst_create $block $tap_master "macro_clock_stub_$stub_index"]
+    $stub setLocation {*}[$driver getLocation]
+    $stub setPlacementStatus PLACED
+    set stub_net [odb::dbNet_create $block "macro_clock_stub_${stub_index}_net"]
+    $stub_net setSigType CLOCK
+    [$gate findITerm CLK] disconnect
+    [$stub findITerm A] connect $net
+    [$stub findITerm Y] connect $stub_net
+    [$gate findITerm CLK] connect $stub_net
+    puts [format "%s: buffer from %s, estimate %+.1f ps from the %s register mean" $pin_name [$net getName] \
+        [expr {$estimate - $register_mean($clock)}] $clock]
+    incr stub_index
+}
+detailed_placement
+estimate_parasitics -placement
+foreach entry $gated_taps {
+    lassign $entry gate inst iterm clock
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    puts [format "%s from %s, %+.1f ps from the %s register mean" $pin_name [[[$gate findITerm CLK] getNet] getName] \
+        [expr {[get_property [get_pins $pin_name] arrival_max_rise] - $register_mean($clock)}] $clock]
+}
 
 set report_file $out/reports/6_1_cts_tree.txt
 file delete $report_file

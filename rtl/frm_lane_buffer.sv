@@ -18,7 +18,10 @@ module frm_lane_buffer
   input  logic                  tx_rst,
   output logic [RAM_COUNT-1:0][63:0] read_data,     // macro r at [r]
   output logic                  read_valid,
-  output logic [15:0]           underflow_count
+  output logic [15:0]           underflow_count,
+
+  // Test
+  input  logic                  test_enable
 );
 
   localparam int ADDRESS_BITS = $clog2(BUFFER_DEPTH);
@@ -184,14 +187,15 @@ module frm_lane_buffer
 
   for (genvar r = 0; r < RAM_COUNT; r++) begin : g_ram
     frm_regfile_128x64 u_ram (
-      .wclk  (clk_core),
-      .wen   (write_enable[r]),
-      .waddr (write_address[r]),
-      .wdata (write_data[r]),
-      .rclk  (clk_tx),
-      .ren   (read_enable),
-      .raddr (read_address),
-      .rdata (read_data[r])
+      .wclk        (clk_core),
+      .wen         (write_enable[r]),
+      .waddr       (write_address[r]),
+      .wdata       (write_data[r]),
+      .rclk        (clk_tx),
+      .ren         (read_enable),
+      .raddr       (read_address),
+      .rdata       (read_data[r]),
+      .test_enable (test_enable)
     );
   end
 

@@ -64,39 +64,43 @@ module frm_oh_table (
 
   // TABLES
   frm_sram_256x64 u_table0 (
-    .clk   (clk),
-    .ce    (table_ce[0]),
-    .we    (table_we[0]),
-    .addr  (table_addr),
-    .wdata (merge_q),
-    .rdata (table_rdata[0])
+    .clk         (clk),
+    .ce          (table_ce[0]),
+    .we          (table_we[0]),
+    .addr        (table_addr),
+    .wdata       (merge_q),
+    .rdata       (table_rdata[0]),
+    .test_enable (test_enable)
   );
 
   frm_sram_256x64 u_table1 (
-    .clk   (clk),
-    .ce    (table_ce[1]),
-    .we    (table_we[1]),
-    .addr  (table_addr),
-    .wdata (merge_q),
-    .rdata (table_rdata[1])
+    .clk         (clk),
+    .ce          (table_ce[1]),
+    .we          (table_we[1]),
+    .addr        (table_addr),
+    .wdata       (merge_q),
+    .rdata       (table_rdata[1]),
+    .test_enable (test_enable)
   );
 
   frm_sram_256x64 u_table2 (
-    .clk   (clk),
-    .ce    (table_ce[2]),
-    .we    (table_we[2]),
-    .addr  (table_addr),
-    .wdata (merge_q),
-    .rdata (table_rdata[2])
+    .clk         (clk),
+    .ce          (table_ce[2]),
+    .we          (table_we[2]),
+    .addr        (table_addr),
+    .wdata       (merge_q),
+    .rdata       (table_rdata[2]),
+    .test_enable (test_enable)
   );
 
   frm_sram_256x64 u_table3 (
-    .clk   (clk),
-    .ce    (table_ce[3]),
-    .we    (table_we[3]),
-    .addr  (table_addr),
-    .wdata (merge_q),
-    .rdata (table_rdata[3])
+    .clk         (clk),
+    .ce          (table_ce[3]),
+    .we          (table_we[3]),
+    .addr        (table_addr),
+    .wdata       (merge_q),
+    .rdata       (table_rdata[3]),
+    .test_enable (test_enable)
   );
 
   // PREFETCH REGISTER

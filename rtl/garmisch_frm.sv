@@ -292,7 +292,8 @@ module garmisch_frm
     .tx_rst          (tx_rst),
     .read_data       (read_data),
     .read_valid      (read_valid),
-    .underflow_count (tx_underflow_count)
+    .underflow_count (tx_underflow_count),
+    .test_enable     (scan_en)
   );
 
   frm_lane_map u_lane_map (
