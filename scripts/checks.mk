@@ -183,3 +183,43 @@ test-flat-timing: libs
 	        { echo "flat timing failed on $$setting without naming the cause, see $(FLAT_CASES)/$${setting%%=*}.log"; exit 1; }; \
 	    echo "flat timing fails on $$setting, as it must"; \
 	done
+
+# POWER BREAKDOWN
+# A measurement, not a check: where the power of a routed database goes on the
+# workload at TT and FF, and which cells have setup slack to spare at SS. Each
+# corner runs in a session of its own, all of them before the target fails.
+# The inputs default to where `make signoff` leaves them for the mainline
+# configuration. POWER_SIGNOFF_MW, when given, is sign-off's power_mw of the
+# same database, which the TT total must meet within 0.1%. POWER_MACRO_ENABLES
+# names the enable of each macro clock pin, for the saving that gating by it
+# would give.
+POWER_DB            ?= $(OUT)/$(FINAL).odb
+POWER_SIGNOFF       ?= $(BUILD)/signoff/$(DESIGN)
+POWER_SPEF          ?= $(POWER_SIGNOFF)/parasitics/TT.spef
+POWER_ACTIVITY      ?= $(POWER_SIGNOFF)/activity/activity.tcl
+POWER_SDC           ?= constraints/garmisch_frm_func.sdc
+POWER_LIMITS        ?= signoff/garmisch_frm.limits.toml
+POWER_DIR           ?= $(CHECK_DIR)/power
+POWER_SLACK_PS      ?= 100
+POWER_SIGNOFF_MW    ?=
+POWER_MACRO_ENABLES ?= fakeram_256x64:clk:ce_in fakeregfile_128x64:wclk:wen_in fakeregfile_128x64:rclk:ren_in
+POWER_OPENROAD      := timeout 3600 openroad -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: power-breakdown
+
+power-breakdown: libs
+	@mkdir -p $(POWER_DIR)
+	@rm -f $(POWER_DIR)/instances_*.tsv
+	@failed=""; \
+	for run in breakdown:TT breakdown:FF downsizing:SS; do \
+	    step=$${run%%:*}; corner=$${run#*:}; \
+	    reference=""; [ $$corner = TT ] && reference="$(POWER_SIGNOFF_MW)"; \
+	    env POWER_STEP=$$step POWER_CORNER=$$corner POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) \
+	        POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SDC=$(POWER_SDC) POWER_LIMITS=$(POWER_LIMITS) \
+	        POWER_OUT=$(POWER_DIR) POWER_TABLE=$(POWER_DIR)/instances_TT.tsv POWER_SLACK_PS=$(POWER_SLACK_PS) \
+	        POWER_HOLD_PATTERN='$(HOLD_PATTERN)' POWER_SIGNOFF_MW=$$reference POWER_MACRO_ENABLES='$(POWER_MACRO_ENABLES)' \
+	        $(POWER_OPENROAD) scripts/power_breakdown.tcl > $(POWER_DIR)/$${step}_$$corner.log 2>&1 \
+	        || failed="$$failed $$step/$$corner"; \
+	    $(CHECK_LINES) $(POWER_DIR)/$${step}_$$corner.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "POWER BREAKDOWN FAIL:$$failed"; exit 1; fi
