@@ -106,7 +106,7 @@ fakeram_256x64     4     16.72 x 42.0   overhead table per slice, one entry  clk
 fakeregfile_128x64 8     8.36 x 33.6    lane buffer, two lanes each          wclk clk_core, rclk clk_tx
 ================== ===== ============== ==================================== ============================
 
-Both macros have every signal pin on the west edge on M4 in R0 and need 50 ps of hold on their inputs. They come with typical timing views only, so sign-off derates them by 10% and every figure that passes through them is an estimate. The PDK has no usable behavioral model for either, so we write our own for simulation.
+Both macros have every signal pin on the west edge on M4 in R0 and need 50 ps of hold on their inputs. They come with typical timing views only, so sign-off derates them by 10% and every figure that passes through them is an estimate. The PDK has no usable behavioral model for either, so we write our own for simulation. From release 1.2 each wrapper gates its macro's clock pins with the macro's own enables (ce, wen, ren), because the macros' Liberty charges every clock edge (see Power).
 
 The overhead tables are read once per frame, in one cycle, for the next frame. Host accesses take the next cycle that the framer does not use. The ordering against the prefetch is specified in the Garmisch-FRM interface, section Where requests meet.
 
@@ -283,7 +283,7 @@ Scan
 - Chains are stitched by location after global placement. Within a clock, the chain runs through the registers of one clock net (the port or one clock gate's output) after another, in a serpentine over 10 um stripes. A step between two gated subtrees carries the skew between them and needs hold padding far more often than a step inside one subtree.
 - A DLLx1 lockup latch is inserted wherever a chain passes from one clock domain to another. It is placed on the launching flop, so the tree builder clusters it with that flop's neighbours on one leaf.
 - The flops of the reset synchronizers stay out of the chains, and no chain ends on the first stage of a synchronizer.
-- Clock gates are ICGx*_ASAP7_75t_R cells inside frm_clock_gate, with SE driven by scan_en so that gated registers shift.
+- Clock gates are ICGx*_ASAP7_75t_R cells inside frm_clock_gate, with SE driven by scan_en so that gated registers shift. The tree stage makes the gates of the macro clock pins SLVT ICGx5 (see Power).
 
 The behavior of test_mode and scan_en at the ports is specified in the Garmisch-FRM interface, section Test.
 
@@ -305,10 +305,77 @@ Static IR drop
 
 The static drop may be at most 3% of the supply on each rail, which is 21 mV of 0.7 V at the typical corner. The macros are taken at 3 mW per fakeram_256x64 and 2.5 mW per fakeregfile_128x64, so 4 x 3 + 8 x 2.5 = 32 mW, or about 46 mA. The drop also depends on the standard-cell power at the activity of the workload run (the clock trees, the staging and the 512-bit datapath), on the strap widths, pitches and via cuts of the grid, and on feeding the block only through its M9 supply pins. The sign-off run computes that power from the simulated activity and measures the drop from those pins. Drops add across levels, so the drop in the processor's grid comes on top of this figure.
 
+Power
+-----
+
+Release 1.1 draws 115.5 mW on the workload at TT (run r11). Release 1.2 must draw at most 103.9 mW, 10% less, and hold every other target of 1.1. The two instances on the chip count this twice.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+We split 1.1's power on its final database with the workload's activity (run r14, ``make power-breakdown``):
+
+=============================================== ========= =======
+Group                                           mW at TT  Share
+=============================================== ========= =======
+Macro clock pins                                50.0      43.3%
+Fixed macro power of the specification's limits 32.0      27.7%
+Combinational logic                             11.3      9.8%
+Register data and internal                      6.5       5.7%
+Register clock pins                             6.4       5.6%
+Clock network (tree cells 2.6, wires 2.7)       5.4       4.6%
+Macro data pins and leakage                     3.1       2.7%
+Hold-fix cells                                  0.6       0.5%
+Standard-cell leakage                           0.1       0.1%
+Total                                           115.5
+=============================================== ========= =======
+
+The macros' Liberty charges 1.345 pJ for every edge at a clock pin, whatever ce_in, wen_in or ren_in are. On the workload the tables are enabled in 2.8% of clk_core cycles, and the register files write in 80.4% and read in 97.5% of their cycles, yet every pin toggles at every edge. The 32 mW of fixed power cannot move. The standard cells draw 30.5 mW, so a 10% cut from them alone would have to remove 38% of their power.
+
+Measures
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 40 18
+
+   * - Measure
+     - Saving (r14)
+     - Cost
+     - Checked by
+   * - Gate each macro clock pin by the macro's enable (taken)
+     - 15.1 mW (tables 10.5, writes 4.2, reads 0.4)
+     - 20 SLVT ICGx5 gates, up to 13 clock buffers, and the hold cells on macro inputs: +240 cells and +17.5 um2 after CTS and both hold repairs (r15), about 0.06 mW. No new exception.
+     - the bench, the RTL equivalence against 1.1, the sign-off goal on power_mw
+   * - Gate the 627 flops that hold by a feedback multiplexer
+     - at most 0.5 mW
+     - new enables for the locked bench to catch, and gated subtrees whose chain steps need shift hold padding
+     - not taken
+   * - Finer staging gates
+     - under 0.5 mW
+     - the 8 gates hold 4,096 flops at a 10% enable duty, and their clock pins draw 0.47 mW. 32 gates delayed the whole clk_core tree by 137 ps in the trial reverted at 442200f.
+     - not taken
+   * - Smaller or fewer tree buffers
+     - part of 2.6 mW
+     - skew and insertion, with clk_core at 68 of 80 ps of skew in r11
+     - not taken
+   * - Downsizing on slack
+     - about 0.04 mW
+     - 875 buffers and inverters have over 100 ps of slack, and no logic gate is above the smallest size the flow allows
+     - not taken
+   * - Fewer hold cells
+     - under 0.6 mW
+     - hold at FF, already at the 1 ps margin
+     - not taken
+
+The macro gates are the only measure that reaches the goal alone: 115.5 - 15.1 + 0.1 = 100.5 mW, 3.4 mW under it. The others together would save under 2 mW, so we leave them out and keep their risk out of the release. The saving rests on the macros' typical-only fake views, which charge an idle edge as much as an access, and is an estimate. A real SRAM with a chip enable draws less on an idle edge, so it would save less.
+
+Each macro keeps its enable pin, and the gate sits in the SRAM or register-file wrapper with SE on scan_en, so every macro is clocked in shift. With its clock gated, a macro's read data holds after an idle edge where the model gives unknown data, and every consumer already waits for the enabled read. The tree stage places each gate beside its macro clock pin in the tap buffer's place. An ICGx1 and a tap took 64 to 83 ps at SS, which put some macro pins 78 ps after the register mean and broke the 80 ps skew, so the gate is an SLVT ICGx5 that drives the pin alone. A gate whose nearest tree nets are all leaf nets gets a clock buffer beside the driver of an earlier net, chosen by arrival.
+
 RTL freeze
 ----------
 
-The RTL was first frozen at commit 6f0aa81, after the first whole sign-off run on a routed database (run r03) had passed the bench, coverage, mutants, gate simulation, equivalence and the RTL comparison. A second reading of the plan then found that the reset state asserted asynchronously into synchronous logic (S4 in the design review), which is a fault of the RTL, so the freeze was lifted for that fix. Two more flops in each reset synchronizer landed in commit 34be354, and a trial with one staging clock gate per slice was reverted in commit 442200f. The RTL is frozen again at commit 442200f, and from here on an RTL change is an ECO.
+The RTL was first frozen at commit 6f0aa81, after the first whole sign-off run on a routed database (run r03) had passed the bench, coverage, mutants, gate simulation, equivalence and the RTL comparison. A second reading of the plan then found that the reset state asserted asynchronously into synchronous logic (S4 in the design review), which is a fault of the RTL, so the freeze was lifted for that fix. Two more flops in each reset synchronizer landed in commit 34be354, and a trial with one staging clock gate per slice was reverted in commit 442200f. The RTL was frozen again at commit 442200f, and release 1.1 changed it as an ECO, by a patch applied to a copy. Release 1.2 folds that patch into the RTL (commit 9216c16) and ends the freeze for its power measures, each with its reason from the breakdown of run r14. The RTL of 1.2 gates the macro clock pins, and is proven equal to 1.1's by ``make equiv-rtl-1-1``.
 
 The outline is fixed at the freeze, and the specification's limits carry its die area as a goal of at most 23,557 um2. The flow takes the die as numbers from its settings, so a later netlist change moves the utilization and not the outline. They are derived once, from the scan netlist of the frozen RTL:
 
@@ -347,5 +414,5 @@ Open items
   ========= ================================================ ======================================================================
 
   The first three were compared cycle by cycle against the unmutated netlist at every port over 18 random runs of 150 us each (normal and test-mode resets, overlapping and short pulses, heavy underflow traffic), outside the bench, and never differed. Since release 1.0 the bench catches 105 in its reset_core run, which places a one-edge lane reset in test mode on the second or third clk_tx edge before the lanes start. With it the mutant check catches 27 of 30 and 18 of 20 in control logic (CI at commit 6168b85).
-- Test-mode lane reset. The lane word that left after a one-edge lane reset in test mode is fixed in release 1.1 by the lane reset patch (eco/lane_reset.patch).
+- Test-mode lane reset. The lane word that left after a one-edge lane reset in test mode was fixed in release 1.1 by an RTL patch applied to a copy, and is part of the RTL from release 1.2 on. The bench still fails on 1.0's lane map (``make test-lane-reset-bench``).
 - Views at the pins. Release 1.0 wrote the Liberty views with an ideal edge at every pin, and against flat timing of two instances they read 2.2 to 3.5 ps optimistic on port setup at SS and up to 2.1 ps pessimistic on scan\_ hold at TT (run r08), over the model check's 2 ps. Release 1.1 writes them at the transitions of a BUFx12f clock driver and a BUFx2 data driver, and they read within 1.66 ps of flat timing (run r10). Left open: scan\_ hold reads up to 1.66 ps optimistic on the views, and a top with other drivers has not been timed against them.
