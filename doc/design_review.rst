@@ -104,3 +104,43 @@ A second reading of the plan against the requirements, after the first full runs
      - serious
      - Already handled. After the exchange the write side drops words up to the next word whose index is a multiple of 4, so every group has received the same number of increments. This came from the first bench runs (R2).
      - test=reset_tx, second part: lane resets after words 2, 1, 3 and 0 mod 4, until the core has resumed at words 1, 2 and 3 mod 4. Every run checks the restart index and that a frame start appears on all lanes of its phase group in one clk_tx cycle. Passes at both depths.
+
+Review of release 1.2
+---------------------
+
+Release 1.2 turns setup margin and clock power into power savings. Its order of work was read against the budgets and at the mode changes before the first run, and gave five cases. The last column names what covers each, and says where that is not done yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 26 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - P1, clock measures judged before their hold cost
+     - A gate on a macro clock pin looks free at placement, where the clocks are ideal. After the tree its delay put register-file clock pins 78 ps after the register mean at SS, which breaks the 80 ps skew and adds hold cells on every macro input, each of them drawing power against the saving.
+     - serious
+     - Each clock measure is judged after the tree and its func and shift hold repair, at SS and FF, with the hold cells it adds. The tree stage places the macro gates and balances their pins.
+     - Run r15: four tree trials, and after both hold repairs 2,528 hold cells against 1.1's 2,288 (about 0.06 mW), skew with macros 56.2 and 54.9 ps at SS. The routed figures follow in the same record.
+   * - P2, what the top sees
+     - A new implementation builds new trees. A clk_pt mean arrival 15 ps later than 1.1's takes 15 ps from the DSP's setup budget into the block, which the neighbours were built to, and a denser region can raise the static drop above 1.23%, the figure on which the top's share was set.
+     - serious
+     - Sign-off goals hold each clock's mean arrival at the port registers within 10 ps of r11's at SS, TT and FF in func, and the drop at 1.23% at most.
+     - The goals in the mainline sign-off configuration (commit 9329140), judged by the sign-off run of r15.
+   * - P3, the ECO route has no base after the fold
+     - With the lane reset patch folded into the RTL, 1.1's ECO stages cannot run, and 1.0's database cannot be built from the head, so a power measure made as an ECO on 7_eco would rest on a database that make can no longer rebuild.
+     - serious
+     - Release 1.2 is a new implementation from synthesis on 1.1's floorplan, pins and scripts. Releases 1.0 and 1.1 rebuild from their own commits.
+     - Run r15, the flow from synthesis on the folded RTL.
+   * - P4, open rows against the release bar
+     - If the power goal is still missed after three attempts, its pending row turns the verdict into SIGNOFF OPEN, and ``--release`` cannot pass. Releasing then would hand over a block that is not signed off.
+     - serious
+     - 1.2 is released only on SIGNOFF PASS with no pending row and a passing ``--release``. Otherwise the README says that 1.2 is not signed off on power and 1.1 stays the signed-off release.
+     - The verdict of the release run, not run yet.
+   * - P5, equivalence in both modes
+     - Sign-off's own equivalence compares the netlist with the RTL only with scan_en and test_mode at 0. A gate enable that differs only in test mode, or a test-mode reset path that the change touched, would pass it.
+     - serious
+     - ``make equiv-rtl-1-1`` compares 1.1's RTL with the new RTL with every clock gate read as ENA or SE, scan_en at 0 and test_mode free. A macro clock pin is compared as its gate's enable, which must be high whenever the macro's own enable is.
+     - EQUIV PASS on 12,911 points: 10,344 register bits, 1,075 output bits, 1,448 macro input bits, 20 macro clock enables and 12 read holds (commit 6674fee). ``make test-equiv-rtl`` fails on a write gate enabled by ren. Shift (scan_en at 1) is outside the proof and is covered by the scan shift simulation.
