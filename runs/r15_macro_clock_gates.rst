@@ -43,3 +43,44 @@ Standard cells                                 45,737, 7,168.6 um2       45,705,
 ============================================== ========================= ========================
 
 The measure costs 240 hold cells more at this stage. At r14's mean of 0.25 uW per hold cell that is 0.06 mW against the predicted 15.1 mW. The shift repair added no cell in either run. The clk_core setup slack fell by 47 ps, and the register mean of clk_core moved 9 ps later, mostly from the buffers on its level-one nets. Both are judged again on the routed and extracted database below.
+
+Routed and signed off
+---------------------
+
+``make signoff THREADS=8``, started at commit 6674fee with the sign-off goals of commit 9329140 in place by the time of its sign-off run, went on from the tree to the routed, extracted and filled database, the views and the sign-off run. Global route overflowed nowhere, detailed routing ended with 0 violations, and the three hold passes of the ECO added 40, 1 and 0 cells. Every ECO route passed on its first attempt, and DRT-1231, which stopped the ECO routes of r05 to r07 and r11 on pins of untouched flops, did not occur. The retry in flow/eco_route.sh therefore stays as it is, with its cause still unproven.
+
+The sign-off run met every check and all 28 other goals, and failed only on the pending row of the power goal, which had nothing left under it::
+
+    PASS  power        6 of 6 items passed, 1064 s
+    PASS  slack        42 of 42 items passed, 1076 s
+    FAIL  goals        28 of 29 items passed, 0 s
+            fail pending/power_mw: nothing fails under the pending row garmisch_frm:goals:power_mw: remove the row
+    figures: ... power_mw=99.991 ... setup_slack_ns=0.14807 hold_slack_ns=0.001051 ...
+    SIGNOFF FAIL garmisch_frm (not signed off): 27 passed; failed: goals
+
+The row is removed, and run r16 repeats the sign-off on the same database. The project's checks, ``make flat-timing``, xcheck, the bench at depth 1 and both RTL equivalence targets passed.
+
+========================================== ============================= =============================
+Figure (sign-off and project checks)       r11 (1.1)                     r15 (1.2)
+========================================== ============================= =============================
+power_mw at TT, workload                   115.47                        99.99
+power at FF, same activity                 124.76                        109.13
+setup func / shift at SS (ps)              +124.7 / +224.4               +148.1 / +179.4
+hold at SS / TT / FF (ps)                  +14.3 / +9.4 / +1.1           +10.9 / +9.1 / +1.05
+skew at SS (ps), core / tx / pt / apb      68.2 / 62.4 / 27.7 / 12.9     64.0 / 54.6 / 27.8 / 11.8
+insertion at SS (ps), core / tx / pt / apb 276.1 / 267.5 / 156.9 / 182.7 289.4 / 254.3 / 156.4 / 182.3
+mean port-register arrival at SS (ps)      234.3 / 232.5 / 138.0 / 169.5 244.1 / 228.7 / 137.6 / 170.6
+clock pin slew at TT (ps)                  48.0                          38.6
+hold-fix cells                             2,501, 2.53%                  2,621, 2.65%
+SLVT share                                 1.26%                         1.32%
+static IR drop, VSS / VDD                  1.23% / 0.92%                 1.13% / 0.85%
+placed standard cells, area                46,019, 7,193.6 um2           45,862, 7,207.9 um2
+flat top internal hold SS / TT / FF (ps)   +21.8 / +9.4 / +1.1           +20.3 / +9.8 / +1.07
+========================================== ============================= =============================
+
+The views read within 1.84, 1.69 and 1.50 ps of the routed block at SS, TT and FF (1.25, 1.19 and 1.08 ps in r11), all on setup at pt_out_data[251], against the model check's 2 ps. The mean clk_core arrival at the port registers moved 9.8 ps later at SS, 7.2 at TT and 5.8 at FF, inside the goal's 10 ps but by only 0.2 ps at SS. The clock buffers that feed the far macro gates hang on clk_core's level-one nets and slow the registers below them, as the tree stage's comment on taps warns. The other clocks moved by 3.8 ps or less. By the power breakdown of this database (``make power-breakdown`` on the activity and parasitics of the sign-off run), the macro clock pins fell from 49.99 to 34.86 mW, as r14 predicted to the microwatt. Combinational power fell by 0.42 mW and the hold-fix cells by 0.04 mW, while the 38 clock gates rose from 0.007 to 0.054 mW. The 20 new gates take 0.05 mW, against 15.1 mW saved.
+
+Two processes in one build folder
+---------------------------------
+
+A ``make final`` started on an earlier version of the tree stage (the SLVT gates without the far buffers) printed ``Error: cts.tcl, 370 invalid command name "_tns"`` in its log and was taken for stopped. It had in fact gone on, and it ran the rest of the flow in the same build folder while ``make signoff`` ran on the committed tree stage, from 21:53 to 00:06, both at 8 threads. Every stage writes its output and then its key, a hash of its inputs' content and command, so each file on disk comes from one whole stage of one of the two. The final database holds the 13 far clock buffers, which only the committed tree stage makes, so every stage from the tree on descends from it. After the run the keys of all 20 stages were computed again from the files on disk, and 19 matched. The key of eco_final_route had been written by the other process. That stage ran again in 5 s and wrote a database equal to the one on disk, so fill, final and gds stayed up to date (``make final``, every other stage up to date). The database is thus the committed flow's, but it was not built in one process from an empty folder. The release run owes that. The stray message did not come back in later runs of the tree stage, and its cause was not found.

@@ -1,18 +1,18 @@
 name,figure,value
 garmisch_frm,bench_frame_cycles,1162
-garmisch_frm,cell_area_um2,7193.41
+garmisch_frm,cell_area_um2,7207.86
 garmisch_frm,core_area_um2,22241.4
 garmisch_frm,die_area_um2,23556.6
-garmisch_frm,excepted_endpoints,4039
+garmisch_frm,excepted_endpoints,5082
 garmisch_frm,exceptions,22
-garmisch_frm,hold_slack_ns,0.001003
+garmisch_frm,hold_slack_ns,0.001051
 garmisch_frm,max_delays_ns,12.215
 garmisch_frm,period_ns,1
-garmisch_frm,power_mw,115.469
-garmisch_frm,setup_slack_ns,0.141769
-garmisch_frm,synth_cells,40698
-garmisch_frm,timed_endpoints,45576
-garmisch_frm,wire_length_um,545971
+garmisch_frm,power_mw,99.9905
+garmisch_frm,setup_slack_ns,0.14807
+garmisch_frm,synth_cells,40528
+garmisch_frm,timed_endpoints,45627
+garmisch_frm,wire_length_um,534561
 garmisch_frm-eco,bench_frame_cycles,1162
 garmisch_frm-eco,cell_area_um2,7193.61
 garmisch_frm-eco,core_area_um2,22241.4
