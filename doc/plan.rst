@@ -370,6 +370,8 @@ Measures
 
 The macro gates are the only measure that reaches the goal alone: 115.5 - 15.1 + 0.1 = 100.5 mW, 3.4 mW under it. The others together would save under 2 mW, so we leave them out and keep their risk out of the release. The saving rests on the macros' typical-only fake views, which charge an idle edge as much as an access, and is an estimate. A real SRAM with a chip enable draws less on an idle edge, so it would save less.
 
+Run r15 measured 99.99 mW with this measure alone, 13.4% below 1.1: the macro clock pins fell by 15.13 mW, combinational power by 0.42 mW, and the 20 new gates draw 0.05 mW. The hold-fix cells rose from 2,501 to 2,621 and still draw less than in 1.1 (0.58 against 0.62 mW).
+
 Each macro keeps its enable pin, and the gate sits in the SRAM or register-file wrapper with SE on scan_en, so every macro is clocked in shift. With its clock gated, a macro's read data holds after an idle edge where the model gives unknown data, and every consumer already waits for the enabled read. The tree stage places each gate beside its macro clock pin in the tap buffer's place. An ICGx1 and a tap took 64 to 83 ps at SS, which put some macro pins 78 ps after the register mean and broke the 80 ps skew, so the gate is an SLVT ICGx5 that drives the pin alone. A gate whose nearest tree nets are all leaf nets gets a clock buffer beside the driver of an earlier net, chosen by arrival.
 
 RTL freeze
