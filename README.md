@@ -4,7 +4,7 @@ Garmisch-FRM is the OTUC4 framer and lane distributor of a coherent transport pr
 
 ![Routed garmisch_frm, release 1.2 development run r15](runs/r15_routed.png)
 
-**Status: release 1.1 is the signed-off release. Release 1.2, which cuts the workload power by 13%, is implemented and not yet released.** Release 1.1 (commit 2118c24, run r11) draws 115.5 mW on the workload at TT. For 1.2 the lane reset patch of 1.1 is folded into `rtl/` and `tb/`, whose bench now equals the lock, and each macro clock pin is gated by its macro's own enable, because the macros' Liberty charges every clock edge. The block was implemented again from synthesis on 1.1's floorplan, pins and scripts (run r15, on a build folder that was not empty). Its sign-off run met every check and goal, power_mw 99.99 mW against the goal of 103.9 mW, and failed only because the power goal's pending row still stood with nothing under it. That row is removed. A clean `make signoff` from an empty build folder and `signoff run --release` have not been run for 1.2, so 1.2 is not signed off yet. The die is fixed at 171.072 x 137.700 um (23,557 um2). DRC ran on the 51 of 252 windows that signoff drew, and the macros' timing, power and IR drop rest on typical-only views, so those figures are estimates.
+**Status: release 1.1 is the signed-off release. Release 1.2, which cuts the workload power by 13%, has a SIGNOFF PASS on a development build and is not yet released.** Release 1.1 (commit 2118c24, run r11) draws 115.5 mW on the workload at TT. For 1.2 the lane reset patch of 1.1 is folded into `rtl/` and `tb/`, whose bench now equals the lock, and each macro clock pin is gated by its macro's own enable, because the macros' Liberty charges every clock edge. The block was implemented again from synthesis on 1.1's floorplan, pins and scripts (run r15, on a build folder that was not empty). Its sign-off met every check and goal, power_mw 99.99 mW against the goal of 103.9 mW, and failed only on the power goal's pending row, which had nothing left under it. With the row removed, sign-off on the same database gave SIGNOFF PASS (run r16), and the project's checks passed. A clean `make signoff` from an empty build folder and `signoff run --release` have not been run for 1.2, so 1.2 is not released. Nothing stands in `signoff/pending`. The die is fixed at 171.072 x 137.700 um (23,557 um2). DRC ran on the 51 of 252 windows that signoff drew, and the macros' timing, power and IR drop rest on typical-only views, so those figures are estimates.
 
 ## Targets
 
@@ -32,7 +32,7 @@ Garmisch-FRM is the OTUC4 framer and lane distributor of a coherent transport pr
 | Internal hold, two instances timed flat | >= 0 | +21.8, +9.4, +1.1 ps at SS, TT, FF | +20.3, +9.8, +1.07 ps, within 0.02 ps of the block alone |
 | RTL against 1.1's, clock gates read as enables | equal | \- | EQUIV PASS, 12,911 points |
 
-The 1.2 figures come from the sign-off run of r15 and from the project's checks, `make flat-timing` and `make power-breakdown` on the same database. The power by group, from `make power-breakdown` on the final databases of r11 and r15 (runs r14 and r15), in mW at TT:
+The 1.2 figures come from the sign-off runs of r15 and r16, which gave the same figures, and from the project's checks, `make flat-timing` and `make power-breakdown` on the same database. The power by group, from `make power-breakdown` on the final databases of r11 and r15 (runs r14 and r15), in mW at TT:
 
 | Group | 1.1 (r11) | 1.2 (r15) | Change |
 |---|---|---|---|
@@ -57,9 +57,9 @@ Releases are named by commit, because a tag does not travel with every copy of t
 |---|---|---|---|---|---|---|
 | 1.0 | cf95e0e | 8a66778 | r07 | SIGNOFF PASS, `--release` PASS | every target, sign-off and release bars, hand-off views read back, integration notes | see the release notes of 1.0 at its commit |
 | 1.1 | 2118c24 | 6a5a99a | r11 | SIGNOFF PASS, `--release` PASS | lane word after a one-edge test-mode lane reset (ECO), flat timing of two instances, views with derates, per-arc min arrivals and the transitions of the top's drivers | see below |
-| 1.2 | not released | \- | r15 (development) | SIGNOFF FAIL on the stale pending row alone | power 100.0 mW on the workload, every target of 1.1 held | the release run from an empty build folder and `--release` |
+| 1.2 | not released | \- | r15, r16 (development build) | SIGNOFF PASS (r16) | power 100.0 mW on the workload, every target of 1.1 held | the release run from an empty build folder and `--release` |
 
-`make signoff` from a clean checkout took 2 hours 18 minutes at 8 threads for 1.0 (r07) and 5 hours 15 minutes at 8 threads for 1.1 (r11, on another machine of the same kind). Run r15 took 3 hours 35 minutes at 8 threads from synthesis to the end of the project's checks.
+`make signoff` from a clean checkout took 2 hours 18 minutes at 8 threads for 1.0 (r07) and 5 hours 15 minutes at 8 threads for 1.1 (r11, on another machine of the same kind). Run r15 took 3 hours 29 minutes at 8 threads from the placed database to the end of the project's checks, with a second flow process at 8 threads beside it for two hours, and synthesis to placement had taken 16 minutes before it in the same build folder.
 
 Open in 1.1, which stays the signed-off release, none of which fails a check:
 - DRC ran on 51 of the die's 252 windows, as signoff draws them.
