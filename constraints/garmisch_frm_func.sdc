@@ -80,9 +80,12 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 # Every path from one of these clocks to another ends in a two-flop
 # synchronizer or in a register loaded under a four-phase handshake, so it
 # needs a bound but no hold check. The bound is one period of the capturing
-# clock, measured without clock latency. clk_pt crosses to no other clock.
+# clock, measured without clock latency. clk_core to clk_tx takes the launching
+# period instead, because a group write pointer steps every clk_core cycle and
+# its Gray code is safe only while one step at most is in flight. clk_pt
+# crosses to no other clock.
 foreach {launch capture bound} {
-    clk_core clk_tx 1215
+    clk_core clk_tx 1000
     clk_tx clk_core 1000
     clk_apb clk_core 1000
     clk_core clk_apb 10000

@@ -86,7 +86,7 @@ set_output_delay {*}$pt_outside -min 0 [get_ports {pt_out_data[*]}]
 # paths into a flop's D input lose their hold check, because shift captures SI.
 # Chain steps between clocks pass lockup latches and stay timed for hold.
 foreach {launch capture bound} {
-    clk_core clk_tx 1215
+    clk_core clk_tx 1000
     clk_tx clk_core 1000
     clk_apb clk_core 1000
     clk_core clk_apb 10000

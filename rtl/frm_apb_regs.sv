@@ -150,7 +150,8 @@ module frm_apb_regs
   frm_cdc_handshake #(
     .REQ_WIDTH (64),
     .RSP_WIDTH (16),
-    .REQ_RESET (LANE_MAP_DEFAULT)
+    .REQ_RESET (LANE_MAP_DEFAULT),
+    .COPY      (1'b1)
   ) u_tx_link (
     .src_clk      (clk_apb),
     .src_rst      (apb_rst),
@@ -199,7 +200,8 @@ module frm_apb_regs
 
   frm_cdc_handshake #(
     .REQ_WIDTH (1),
-    .RSP_WIDTH (CORE_STATUS_BITS)
+    .RSP_WIDTH (CORE_STATUS_BITS),
+    .COPY      (1'b1)
   ) u_core_link (
     .src_clk      (clk_apb),
     .src_rst      (apb_rst),

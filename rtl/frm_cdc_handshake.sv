@@ -4,7 +4,8 @@ module frm_cdc_handshake #(
   parameter int                   REQ_WIDTH = 1,
   parameter int                   RSP_WIDTH = 1,
   parameter logic [REQ_WIDTH-1:0] REQ_RESET = '0,
-  parameter int                   GATE_MIN  = 8      // words of this width or more are clock gated
+  parameter int                   GATE_MIN  = 8,     // words of this width or more are clock gated
+  parameter bit                   COPY      = 1'b0   // the word is a copy of a register, not a command
 ) (
   // SOURCE SIDE
   input  logic                 src_clk,
@@ -35,6 +36,9 @@ module frm_cdc_handshake #(
   logic                 pending_q;
   logic                 abandoned_q;
   logic                 ack_q;
+  logic                 stale_q;
+  logic                 stale;
+  logic                 skip;
   logic [REQ_WIDTH-1:0] dst_req_q;
   logic [RSP_WIDTH-1:0] rsp_q;
   logic                 finish;
@@ -74,9 +78,12 @@ module frm_cdc_handshake #(
     .q   (ack_sync)
   );
 
-  // A destination reset during an unanswered request loads and carries it out again, so the work must be
-  // idempotent.
-  assign dst_load     = req_sync && !pending_q && !ack_q;
+  // A command whose request was up across a destination reset is loaded and carried out again, so its work
+  // must be idempotent. A copy taken before that reset may predate a register write made during it, so it is
+  // acknowledged unloaded and the next transfer carries the register as it is then.
+  assign stale        = COPY && (stale_q || dst_rst);
+  assign skip         = req_sync && stale && !ack_q;
+  assign dst_load     = req_sync && !pending_q && !ack_q && !stale;
   assign dst_valid    = pending_q;
   assign dst_req_data = dst_req_q;
   assign finish       = pending_q && dst_ack;
@@ -102,13 +109,23 @@ module frm_cdc_handshake #(
     end
   end
 
+  // stale_q marks a request seen during a destination reset. Like ack_q it needs no reset, because it
+  // clears whenever the request is low.
+  always_ff @(posedge dst_clk) begin
+    if (!req_sync) begin
+      stale_q <= 1'b0;
+    end else if (dst_rst) begin
+      stale_q <= 1'b1;
+    end
+  end
+
   // ack_q has no reset on purpose. It falls only after the request has fallen, even through a destination
   // reset, so the source never sees one request acknowledged twice. A power-up value clears while the
   // source is still in reset.
   always_ff @(posedge dst_clk) begin
     if (!req_sync) begin
       ack_q <= 1'b0;
-    end else if (answer) begin
+    end else if (answer || skip) begin
       ack_q <= 1'b1;
     end
   end
