@@ -42,7 +42,7 @@ clk_tx has no fixed phase to clk_core, clk_pt or clk_apb, and none of the four c
 Mapper words
 ------------
 
-A word is taken at a rising edge of clk_core when map_valid and map_ready are both high. map_sof is read only in a word that is taken. map_data carries four slices, slice s in bits ``511-128s`` down to ``384-128s``. A slice's 16 bytes are in transmission order from the top: its first byte is bits ``511-128s`` to ``504-128s``.
+A word is taken at a rising edge of clk_core when map_valid and map_ready are both high. map_sof is read only in a word that is taken. The mapper may drop map_valid, or change map_data and map_sof, in any cycle in which no word is taken. map_data carries four slices, slice s in bits ``511-128s`` down to ``384-128s``. A slice's 16 bytes are in transmission order from the top: its first byte is bits ``511-128s`` to ``504-128s``.
 
 A frame is 956 words, 4 rows of 239 words. Word k of the frame is word ``k mod 239`` of row ``k div 239``. Word w of a row carries columns ``16w+1`` to ``16w+16`` of that row of each slice, so a slice row is 3,824 columns (bytes). Word 0 of each row holds the 16 overhead columns of each slice.
 
@@ -118,7 +118,7 @@ pt_out_data equals pt_in_data as sampled at the clk_pt edge two edges earlier: a
 Registers
 ---------
 
-The register file is an APB4 completer on clk_apb with 12-bit byte addresses and 32-bit registers. A register access completes in its first ACCESS cycle, with apb_pready high and apb_pslverr low. apb_pstrb selects the bytes written. Addresses not listed, and addresses with apb_paddr[1:0] other than 0, read as 0 and ignore writes, without an error. On a write to the table window apb_prdata is not defined.
+The register file is an APB4 completer on clk_apb with 12-bit byte addresses and 32-bit registers. A register access completes in its first ACCESS cycle, with apb_pready high and apb_pslverr low. apb_pstrb selects the bytes written. Addresses and bits that the table does not list, and addresses with apb_paddr[1:0] other than 0, read as 0 and ignore writes, without an error. On a write to the table window apb_prdata is not defined.
 
 ======== =============== ====== ============ ======================================================
 Address  Register        Access Reset        Fields
@@ -133,7 +133,7 @@ Address  Register        Access Reset        Fields
 0x014    UNDERFLOW_COUNT RO     0x00000000   [15:0] underflows since lane reset, saturates
 0x020    LANE_MAP_LO     RW     0x76543210   [4p+3:4p] logical lane for physical lane p, p = 0 to 7
 0x024    LANE_MAP_HI     RW     0xFEDCBA98   [4p-29:4p-32] the same for p = 8 to 15
-0x028    LANE_MAP_APPLY  WO/RO  0x00000000   write [0] = 1: apply; read [0]: a crossing is in flight
+0x028    LANE_MAP_APPLY  WO/RO  0x00000000   write [0] = 1: apply; read [0]: apply_busy
 0x030    ACTIVE_MAP_LO   RO     0x76543210   the map in force, lanes 0 to 7
 0x034    ACTIVE_MAP_HI   RO     0xFEDCBA98   the map in force, lanes 8 to 15
 0x040    TABLE_SLICE     RW     0x00000000   [1:0] slice whose table the window shows
@@ -142,9 +142,11 @@ Address  Register        Access Reset        Fields
 
 CONTROL.oh_enable and the active lane map take effect in clk_core and clk_tx through copies that the register file sends across. A CONTROL write is in force in clk_core within 20 clk_apb cycles after its transfer ends, and a frame whose word 0 is taken inside that window may use either value. After a reset of either side, the copy is sent again and is in force within 40 clk_apb cycles after the later of the two reset pins rises. Until then the far side uses the default. STATUS, FRAME_COUNT, SOF_ERROR_COUNT and UNDERFLOW_COUNT are copies sent from clk_core and clk_tx, renewed continually. A count or a status bit is at most 16 clk_apb cycles old. While the far side is in reset, as seen in clk_apb, its counts read 0. A sticky bit (sof_error, underflow) is set when a new copy of its count is larger than the one before, and is cleared by writing 1. A reset of the count's own domain sets the count to 0 and does not set the sticky bit. After rst_apb_n the first copy only loads the count and sets no sticky bit.
 
-The lane map is written to LANE_MAP_LO and LANE_MAP_HI and is in force only after a write of 1 to LANE_MAP_APPLY, which copies both halves to ACTIVE_MAP_LO and ACTIVE_MAP_HI and sends the 64-bit map to clk_tx as one word. The lanes switch between two clk_tx cycles, so no lane ever carries a mix of the two maps, and the map is in force at the pins within 16 clk_apb cycles after the apply's transfer ends. The map may repeat logical lanes.
+The lane map is written to LANE_MAP_LO and LANE_MAP_HI and is in force only after a write of 1 to LANE_MAP_APPLY, which copies both halves to ACTIVE_MAP_LO and ACTIVE_MAP_HI and sends the 64-bit map to clk_tx as one word. The lanes switch between two clk_tx cycles, so no lane ever carries a mix of the two maps, and the map is in force at the pins within 16 clk_apb cycles after the apply's transfer ends. The map may repeat logical lanes. While clk_core or clk_tx is stopped, the times given above for CONTROL and the lane map count from its restart.
 
-A table window access reads or writes one half of entry e of the table of slice TABLE_SLICE, with apb_pstrb selecting bytes. At +0, apb_pwdata[31:24] is table byte 0 and apb_pwdata[7:0] is table byte 3. At +4 the same bytes are table bytes 4 and 7. The access holds apb_pready low until clk_core has carried it out, typically 4 to 8 clk_apb cycles.
+Without a lane reset, STATUS.apply_busy reads 1 from the end of an apply until its map is in force at the pins, and it reads 0 after rst_apb_n until the next apply. STATUS.core_in_reset and STATUS.tx_in_reset always show the reset states of clk_core and clk_tx, also right after rst_apb_n.
+
+A table window access reads or writes one half of entry e of the table of slice TABLE_SLICE, with apb_pstrb selecting bytes. At +0, apb_pwdata[31:24] is table byte 0 and apb_pwdata[7:0] is table byte 3. At +4 the same bytes are table bytes 4 and 7. The access holds apb_pready low until clk_core has carried it out, which takes at most 8 clk_apb cycles while clk_core runs at 1.000 GHz.
 
 Where requests meet
 -------------------
@@ -153,19 +155,19 @@ Host table access against the prefetch
    The framer reads entry ``MFAS+1`` of each table once per frame, in the cycle in which word 717 (word 0 of row 4) passes the frame counter, and keeps it for the next frame. While the counter waits for alignment, it reads entry 0 in every cycle that the host does not use. A host read is carried out in the first clk_core cycle after its request arrives in which the framer does not read, and the framer always goes first and never waits. The table macros have no write mask, so a host write reads the entry in such a cycle and writes the merged entry in the next one.
 
 Host write to the entry being read
-   A host write to entry m of slice s is in force for the next frame with MFAS m if clk_core carried it out before the prefetch of that entry, and for the frame 256 frames later if after. A write whose APB transfer ended before word 717 of the frame with MFAS m-1 was taken is in force in the frame with MFAS m. One that started after that word was taken is in force 256 frames later. Between the two, either frame is allowed.
+   A host write to entry m of slice s is in force for the next frame with MFAS m if clk_core carried it out before the prefetch of that entry, and for the frame 256 frames later if after. A write whose APB transfer ended before word 717 of the frame with MFAS m-1 was taken is in force in the frame with MFAS m. One that started after that word was taken is in force 256 frames later. Between the two, either frame is allowed. For the first frame after alignment, the word with map_sof takes the place of word 717.
 
 Host read against a host write
    APB transfers are carried out one at a time and in order, so a read returns the data of every write that ended before it.
 
 Apply while a crossing is in flight
-   A write to LANE_MAP_APPLY while STATUS.apply_busy is 1 holds apb_pready low until the crossing in flight has ended, and then applies the values of LANE_MAP_LO and LANE_MAP_HI as they are at that time. Nothing is lost.
+   A write to LANE_MAP_APPLY while STATUS.apply_busy is 1 holds apb_pready low until the crossing in flight has ended, and then applies the values of LANE_MAP_LO and LANE_MAP_HI as they are at that time. Nothing is lost. If STATUS.tx_in_reset rises while the write waits, it ends then with apb_pslverr and has no effect.
 
 Access to a domain in reset
-   A table window access while STATUS.core_in_reset is 1, and a write of 1 to LANE_MAP_APPLY while STATUS.tx_in_reset is 1, end in their first ACCESS cycle with apb_pslverr high and have no effect: the table is not written, a read returns 0, and the active map does not change. A table access in flight when the core reset asserts either ends normally or ends with apb_pslverr, and in the second case a write may or may not have been carried out.
+   A table window access while STATUS.core_in_reset is 1, and a write of 1 to LANE_MAP_APPLY while STATUS.tx_in_reset is 1, end in their first ACCESS cycle with apb_pslverr high and have no effect: the table is not written, a read returns 0, and the active map does not change. A table access that is in flight when the core enters reset, or starts before STATUS.core_in_reset shows that reset, either ends normally or ends with apb_pslverr, and in the second case a write may or may not have been carried out.
 
 First access after a reset ends
-   The register file stays in reset until the fourth or fifth rising clk_apb edge after rst_apb_n rises (see Resets). A transfer whose ACCESS phase falls in that time, or is under way when the register file enters reset, waits with apb_pready low and is then served normally against the reset values, and the first transfer after the register file has left reset is served without wait states. A table access or an apply in the first clk_apb cycle after STATUS.core_in_reset or STATUS.tx_in_reset has fallen is served normally. The first mapper word offered in the first clk_core cycle in which map_ready is high after a reset is taken.
+   The register file stays in reset until the fourth or fifth rising clk_apb edge after rst_apb_n rises (see Resets). A transfer whose ACCESS phase falls in that time, or is under way when the register file enters reset, waits with apb_pready low and is then served normally against the reset values. Such a table write may also have been carried out on the slice selected before the reset. The first transfer after the register file has left reset is served without wait states. A table access or an apply in the first clk_apb cycle after STATUS.core_in_reset or STATUS.tx_in_reset has fallen is served normally. The first mapper word offered in the first clk_core cycle in which map_ready is high after a reset is taken.
 
 Framing errors
    See Frame counter: counted, and the count does not move.
@@ -176,10 +178,10 @@ Overflow and underflow
 Resets
 ------
 
-Each clock domain has its own reset pin, which may fall at any time, also while the clock is stopped. The pin clears the first stage of a synchronizer in its domain at once, and the domain's reset state rises at the second or third rising edge after the pin falls. It falls again at the fourth or fifth rising edge after the pin rises, so a pulse of any width gives the logic at least one cycle of reset. The reset state changes only on clock edges, and the logic of a domain is reset while it is high. map_ready and apb_pready are gated by the same state, so a port closes at the edge at which the logic behind it enters reset. The reset states of clk_core and clk_tx are also reported as STATUS.core_in_reset and STATUS.tx_in_reset.
+Each clock domain has its own reset pin, which may fall at any time, also while the clock is stopped. The pin clears the first stage of a synchronizer in its domain at once, and the domain's reset state rises at the second or third rising edge after the pin falls. It falls again at the fourth or fifth rising edge after the pin rises, so a pulse of any width gives the logic at least one cycle of reset. The reset state changes only on clock edges, and the logic of a domain is reset while it is high. map_ready and apb_pready are gated by the same state, so a port closes at the edge at which the logic behind it enters reset.
 
 rst_core_n alone
-   map_ready falls as the core enters reset. The frame counter, the overhead and BIP-8 state, the staging and the write pointers clear, SOF_ERROR_COUNT and FRAME_COUNT return to 0, and the core copy of CONTROL returns to its default until the register file sends it again. The read pointer clears and the lanes send zeros, after at most 8 lane words that were already on their way. A core reset that finds fewer than 4 entries in a group can also count one underflow. After the core leaves reset and the exchange with clk_tx has ended, map_ready rises, the counter waits for the next map_sof, and the lanes start again at 32 entries.
+   map_ready falls as the core enters reset. The frame counter, the overhead and BIP-8 state, the staging and the write pointers clear, SOF_ERROR_COUNT and FRAME_COUNT return to 0, and the core copy of CONTROL returns to its default until the register file sends it again. The read pointer clears and the lanes send zeros, after at most 8 lane words counted from the clk_core edge at which the core enters reset, also when the lanes were waiting to start. A core reset that finds fewer than 4 entries in a group can also count one underflow. After the core leaves reset and the exchange with clk_tx has ended, map_ready rises, the counter waits for the next map_sof, and the lanes start again at 32 entries.
 
 rst_tx_n alone
    The read side, the lane outputs and the tx copy of the lane map clear, and UNDERFLOW_COUNT returns to 0. The core holds map_ready low and clears the write pointers and the staging. Words that were in the buffer or the pipeline are lost. After the exchange the core takes words again at the word of the frame where it stopped, and writes the buffer again from the first word whose index in the frame is a multiple of 4, so up to 3 more words are lost. From that word on every phase group has received the same number of increments, so the lanes restart together. The lane map in force is sent again, and the lanes start at 32 entries.
@@ -188,7 +190,7 @@ Lane outputs in a lane reset
    Every lane of tx_data is zero from the first rising clk_tx edge that samples the clk_tx reset state high, and stays zero while the state is high. After the state falls, the lanes send zeros until they restart as given for rst_tx_n alone, and no lane word that was read from the buffer before the reset reaches tx_data after it. In test mode the reset state is rst_tx_n itself, so the lanes clear at the first rising clk_tx edge at which rst_tx_n is low, also when the pulse covers only that edge. Release 1.0 (commit cf95e0e) sends one lane word at the edge after such a one-edge pulse if the lanes were sending. Release 1.1 does not.
 
 rst_apb_n alone
-   Every register returns to its reset value, and CONTROL and the active lane map are sent to clk_core and clk_tx, so that what is read back is what is in force. FRAME_COUNT, SOF_ERROR_COUNT, UNDERFLOW_COUNT and STATUS.aligned read their reset values in the first two clk_apb cycles after the register file has left reset, and are renewed from the far side after that. The table contents keep their values. Traffic continues, with the defaults in force once they arrive.
+   Every register returns to its reset value, and CONTROL and the active lane map are sent to clk_core and clk_tx, so that what is read back is what is in force. FRAME_COUNT, SOF_ERROR_COUNT, UNDERFLOW_COUNT and STATUS.aligned read their reset values in the first two clk_apb cycles after the register file has left reset, and are renewed from the far side after that. The table contents keep their values. Traffic continues, with the defaults in force once they arrive. An apply or a CONTROL write that ended less than 16 or 20 clk_apb cycles, respectively, before the register file entered reset may never take effect.
 
 The exchange
    Each side of the lane buffer raises a request as it enters reset and holds it until the other side has acknowledged it, even if its own reset has ended by then. The other side clears its half while it sees the request, and each side restarts only once both requests and both acknowledges have fallen. A reset of either side that is shorter than the other side's clock period is therefore never missed, and both halves restart empty and in step. The links that carry CONTROL and the active lane map run continually and carry the value on every transfer, so a copy that a short reset returned to its default is restored within one transfer, whether or not the register file saw the reset. After any reset, each logical lane's stream resumes as an unbroken part of its own sequence, with no lane word lost or repeated after the first one sent.
@@ -196,4 +198,4 @@ The exchange
 Test
 ----
 
-In functional operation test_mode and scan_en are 0. With scan_en 1, the flip-flops form eight chains from scan_in[n] to scan_out[n], clocked by their own clocks at 10 ns. test_mode selects the reset pins as the reset states directly, bypassing the synchronizers, so that resets can be controlled during test. The scan chains are inserted by the physical flow; in the RTL scan_out is 0.
+In functional operation test_mode and scan_en are 0. With scan_en 1, the flip-flops form eight chains from scan_in[n] to scan_out[n], clocked by their own clocks at 10 ns. test_mode selects the reset pins as the reset states directly, bypassing the synchronizers, so that resets can be controlled during test. In test mode a reset pulse must cover a rising edge of its own clock. The scan chains are inserted by the physical flow; in the RTL scan_out is 0.

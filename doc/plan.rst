@@ -143,7 +143,7 @@ clk_core       clk_tx         four group write pointers                     Gray
 clk_tx         clk_core       read pointer                                  Gray code, two-flop synchronizer
 clk_apb        clk_core       CONTROL copy, table requests                  four-phase handshake, data held
 clk_core       clk_apb        table read data, status, counts               four-phase handshake, data held
-clk_apb        clk_tx         lane map, on apply only                       four-phase handshake, data held
+clk_apb        clk_tx         active lane map, on every transfer            four-phase handshake, data held
 clk_tx         clk_apb        underflow count, status                       four-phase handshake, data held
 pins           each domain    rst_core_n, rst_tx_n, rst_apb_n               reset synchronizer
 each domain    its partners   reset state                                   two-flop synchronizer
