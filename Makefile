@@ -392,7 +392,7 @@ CI_CHECKS      ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-early ci-shift-clocks
 
-ci: ci-function place ci-early check-floorplan test-floorplan-check test-flow-checks ci-shift-clocks test-view-checks test-lane-reset-bench
+ci: ci-function place ci-early check-floorplan test-floorplan-check test-flow-checks ci-shift-clocks test-view-checks test-lane-reset-bench test-copy-reset-bench
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_function
@@ -412,6 +412,35 @@ ci-shift-clocks: place
 	@grep -q "chain members have no clock" $(OUT)/logs/test_shift_port_case.log || \
 	    { echo "shift clock check failed without naming the unclocked members"; exit 1; }
 	@echo "shift clock check fails with scan_en held at the port, as it must"
+
+# COPY RESET CHECK
+# The bench must fail on copy links that load a request which spanned a reset
+# of their destination: run reset_core in part core_control, and run lane_swap
+# with the lanes restarting on the map of before the lane reset.
+COPY_TEST_DIR   := $(BUILD)/copy_reset_test
+COPY_TEST_PATCH := tests/cases/copy_link_reload.patch
+COPY_TEST_MAP   := after the lane reset the lanes restart on map .* of before the reset
+
+.PHONY: test-copy-reset-bench
+
+test-copy-reset-bench: vectors
+	@rm -rf $(COPY_TEST_DIR) && mkdir -p $(COPY_TEST_DIR) && cp -r rtl $(COPY_TEST_DIR)/
+	@patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(COPY_TEST_DIR) < $(COPY_TEST_PATCH)
+	$(SIM_VERILATOR) --Mdir $(COPY_TEST_DIR)/obj $(addprefix $(COPY_TEST_DIR)/,$(SIM_RTL)) $(SIM_MACROS) $(SIM_CELLS) $(SIM_BENCH) \
+	    > $(COPY_TEST_DIR)/build.log 2>&1 || { tail -20 $(COPY_TEST_DIR)/build.log; exit 1; }
+	@for run in reset_core lane_swap; do \
+	    timeout 600 $(COPY_TEST_DIR)/obj/garmisch_frm_tb +test=$$run +period_ns=$(SIM_PERIOD) > $(COPY_TEST_DIR)/$$run.log 2>&1 & \
+	done; wait
+	@grep -q '^BENCH FAIL' $(COPY_TEST_DIR)/reset_core.log || \
+	    { echo "test-copy-reset-bench: run reset_core passes on the reloading copy links"; exit 1; }; \
+	awk '/^part reset_core:/ { done = 1 } /^ERROR at/ && !done { early = 1 } /^ERROR at/ && done { late = 1 } \
+	     END { exit !(late && !early) }' $(COPY_TEST_DIR)/reset_core.log || \
+	    { echo "test-copy-reset-bench: run reset_core does not fail in part core_control alone"; exit 1; }; \
+	grep -q '^BENCH FAIL' $(COPY_TEST_DIR)/lane_swap.log || \
+	    { echo "test-copy-reset-bench: run lane_swap passes on the reloading copy links"; exit 1; }; \
+	grep -m 1 -E '$(COPY_TEST_MAP)' $(COPY_TEST_DIR)/lane_swap.log || \
+	    { echo "test-copy-reset-bench: run lane_swap fails without the old map message"; exit 1; }; \
+	echo "test-copy-reset-bench: the bench fails on copy links that reload across a far reset, as it must"
 
 # LANE RESET CHECK
 # The bench must fail on the lane map of release 1.0, which let a lane word

@@ -799,6 +799,10 @@ module garmisch_frm_tb;
     if (!lanes_sending) begin
       bit lane_reset_after_align = tx_reset_pending && tx_reset_time > align_time;
       restarts++;
+
+      // after a lane reset only the default and the maps sent since
+      if (tx_reset_pending && map_position < tx_map_entry)
+        map_position = tx_map_entry;
       start_time = tx_rise_time;
       if (model_sequence != sent_sequence && !lane_reset_after_align) begin
         index = 0;
@@ -813,6 +817,13 @@ module garmisch_frm_tb;
           end
         end
         if (index < 0) begin
+          bit old_map = 1'b0;
+          for (int j = 0; j < tx_map_entry && !old_map; j++)
+            for (int candidate = next_index; candidate < pushed_most() && !old_map; candidate++)
+              if (cycle_matches(data, map_list[j], candidate)) begin
+                fail($sformatf("after the lane reset the lanes restart on map %016x of before the reset", map_list[j]));
+                old_map = 1'b1;
+              end
           fail($sformatf("after the lane reset the lanes restart on no word of their sequences at or after %0d", next_index));
           lanes_sending = 1'b1;
           next_index = pushed_most();
@@ -1221,9 +1232,13 @@ module garmisch_frm_tb;
     end
   end
 
+  // After a core reset only the default and CONTROL as sent after the reset may be in force.
   always @(posedge rst_core_n) begin
-    if (core_control_change >= 0)
-      control_changes[core_control_change].t_end = $realtime + RESEND_NS;
+    if (core_control_change >= 0) begin
+      control_changes[core_control_change].t_end = $realtime;
+      control_change($realtime, $realtime + RESEND_NS, shadow_control[0], shadow_control[0], 1'b1);
+      core_control_change = -1;
+    end
     note(HISTORY_CORE_RESET, 0);
   end
 
@@ -1242,10 +1257,14 @@ module garmisch_frm_tb;
     end
   end
 
-  // The default may stay in force only until the applied map has been sent again.
+  // The default may stay in force only until the active map has been sent again, also one
+  // applied while the lanes were in reset.
   always @(posedge rst_tx_n) begin
     if (resets_started) begin
       map_deadline[tx_map_entry] = $realtime + RESEND_NS;
+      for (int j = tx_map_entry + 1; j < map_list.size(); j++)
+        if (map_deadline[j] < $realtime + RESEND_NS)
+          map_deadline[j] = $realtime + RESEND_NS;
       map_expect(shadow_active, tx_reset_time, $realtime + RESEND_NS);
     end
     note(HISTORY_TX_RESET, 0);
@@ -1687,7 +1706,7 @@ module garmisch_frm_tb;
           merged[8 * b +: 8] = data[8 * b +: 8];
       merged = merged & 32'h1;
       if (merged[0] != shadow_control[0])
-        control_change(reply_end, reply_end + CONTROL_NS, shadow_control[0], merged[0], 1'b0);
+        control_change(reply_end, reply_end + CONTROL_NS, rst_core_n ? shadow_control[0] : merged[0], merged[0], 1'b0);
       shadow_control = merged;
     end
     for (int b = 0; b < 4; b++) begin
@@ -2915,6 +2934,95 @@ module garmisch_frm_tb;
     check_counts(1'b0, 1'b0);
   endtask
 
+  // PART: CORE_CONTROL, IN RUN RESET_CORE
+  // CONTROL is cleared during a core reset, 21 clk_apb cycles into a reset of 680 ns and then
+  // just after the fall of one of 150 ns. No frame after the reset may be built with the
+  // oh_enable of before the reset, and the first one is judged with oh_enable 0 alone.
+  task automatic run_core_control();
+    real widths [2] = '{680.0, 150.0};
+    real writes [2] = '{200.0, 10.0};
+    tx_period = 1.215;
+    load_vectors();
+    start_up();
+    program_setting(VECTOR_ENTRIES - 1);
+    start_source(32'h3141_5926, SOURCE_FULL);
+    apb_flush();
+    foreach (widths[i]) begin
+      real fall_ns;
+      wait_sent(next_index + 3 * FRAME_WORDS);
+      @(posedge clk_apb);
+      #0.6;
+      fall_ns = $realtime;
+      rst_core_n = 1'b0;
+      #(writes[i]);
+      reg_write(ADDR_CONTROL, 32'h0);
+      #(fall_ns + widths[i] - $realtime);
+      rst_core_n = 1'b1;
+      source_restart = 1'b1;
+      expect_control_frame(1'b0);
+      reg_write(ADDR_CONTROL, 32'h1);
+    end
+    check_registers();
+  endtask
+
+  // The first frame after a core reset must have been judged with one oh_enable value alone.
+  task automatic expect_control_frame(input bit value);
+    wait (model_aligned);
+    wait_sent(8);
+    if (oh_enable_possible(prefetch_time[0], word0_time[0] + 20.0) != (value ? 2'b10 : 2'b01))
+      fail($sformatf("bench: the first frame after the core reset was not held to oh_enable %0d", value));
+  endtask
+
+  // PART: MAP_APPLY_RESET, IN RUN LANE_SWAP
+  // rst_tx_n falls as an apply's setup cycle starts, so the apply ends normally before
+  // STATUS.tx_in_reset shows the lane reset. After the reset the lanes must carry the default
+  // map until the applied one arrives, never the map of before the reset. From one trial to the
+  // next the apply starts a clk_apb cycle later and the reset lasts 2.3 ns longer, so that the
+  // fall meets the link in each of its phases and the rise meets clk_apb in several.
+  task automatic run_map_apply_reset();
+    logic [63:0] first_map;
+    logic [63:0] second_map;
+    tx_period = 1.215;
+    start_up();
+    start_source(32'h1598_7530, SOURCE_FULL);
+    wait_sent(FRAME_WORDS / 2);
+
+    // physical lanes 0 and 8 exchanged, then 1 and 9 as well
+    first_map = LANE_MAP_DEFAULT;
+    first_map[3:0] = 4'd8;
+    first_map[35:32] = 4'd0;
+    second_map = first_map;
+    second_map[7:4] = 4'd9;
+    second_map[39:36] = 4'd1;
+    set_map(first_map);
+    wait_sent(next_index + FRAME_WORDS);
+
+    for (int trial = 0; trial < 8; trial++) begin
+      logic [63:0] next_map = trial % 2 == 0 ? second_map : first_map;
+      real         fall_ns;
+      queue_write(ADDR_LANE_MAP_LO, next_map[31:0]);
+      queue_write(ADDR_LANE_MAP_HI, next_map[63:32]);
+      apb_flush();
+      repeat (trial) @(posedge clk_apb);
+
+      queue_apply(0);
+      wait (apb_psel === 1'b1 && apb_paddr == ADDR_LANE_MAP_APPLY);
+      fall_ns = $realtime;
+      rst_tx_n = 1'b0;
+      apb_flush();
+      if (reply_error || reply_end - fall_ns > 2.0 * apb_period)
+        fail("bench: the apply did not end normally within two clk_apb cycles of the lane reset");
+      #(fall_ns + 148.4 + 2.3 * trial - $realtime);
+      rst_tx_n = 1'b1;
+      wait (!tx_reset_pending);
+      wait_sent(next_index + 300);
+      if (map_list[map_position] !== next_map)
+        fail($sformatf("the lanes do not carry the map %016x applied at the lane reset", next_map));
+    end
+    check_registers();
+    check_counts(1'b0, 1'b0);
+  endtask
+
   // PART: RESET_SHORT, IN RUN RESET_EDGES
   task automatic run_reset_short();
     real phases [3] = '{0.1, 0.5, 0.9};
@@ -3105,6 +3213,8 @@ module garmisch_frm_tb;
     wait (run_started);
     if (test_name == "reset_core") begin
       run_reset_core();
+      next_part("core_control");
+      run_core_control();
       run_finished = 1'b1;
     end
   end
@@ -3153,6 +3263,8 @@ module garmisch_frm_tb;
       run_lane_swap();
       next_part("map_reset");
       run_map_reset();
+      next_part("map_apply_reset");
+      run_map_apply_reset();
       run_finished = 1'b1;
     end
   end
