@@ -1,10 +1,16 @@
 # RTL EQUIVALENCE
 # Release 1.1's RTL is taken from git at the commit of its lane reset fix and
 # compared with the RTL on disk, scan_en held low and test_mode free.
+# The destination side of the two copy links differs on purpose, since a
+# request that spanned a destination reset is acknowledged without a load.
+# Those registers stay cut, so everything they feed is still compared. The
+# table link declares stale_q too but never loads it.
 BUILD      ?= build
 EQUIV_DIR  := $(BUILD)/equiv
 EQUIV_GOLD := 9216c16
-EQUIV_RTL  := python3 scripts/equiv_rtl.py --repo . --gold-commit $(EQUIV_GOLD) --tie scan_en=0
+EQUIV_COPY := u_apb_regs\.u_(tx|core)_link\.(pending_q|abandoned_q|ack_q|stale_q|dst_req_q)(\[[0-9]+\])?
+EQUIV_RTL  := python3 scripts/equiv_rtl.py --repo . --gold-commit $(EQUIV_GOLD) --tie scan_en=0 \
+              --changed '$(EQUIV_COPY)' --changed 'u_apb_regs\.u_table_link\.stale_q'
 
 .PHONY: equiv-rtl-1-1 test-equiv-rtl
 

@@ -126,6 +126,7 @@ class Cut:
         self.holds = {}
         self.registers = {}
         self.macros = {}
+        self.changed = []
         self.clock_gates = 0
         self.gated_flops = 0
         self.gated_macro_pins = 0
@@ -428,6 +429,7 @@ def report(cuts, points, proven, failures, seconds, path):
     rows = [
         ("registers matched by name", len(set(gold.registers) & set(gate.registers))),
         ("registers in one design only", len(set(gold.registers) ^ set(gate.registers))),
+        ("registers changed on purpose, gold and gate", f"{len(gold.changed)}, {len(gate.changed)}"),
         ("macros, black boxes", len(set(gold.macros) & set(gate.macros))),
         ("macro input pin bits compared", sum(1 for name in points if name.startswith("macro_in:"))),
         ("macro output pin bits cut", sum(1 for name in gate.inputs if name.startswith("macro:"))),
@@ -491,6 +493,24 @@ def check(args, out):
     if tops["gold"] != tops["gate"]:
         raise Failed(f"the top of gold is {tops['gold']} and that of gate is {tops['gate']}")
 
+    # Registers changed on purpose keep their outputs as cut inputs, but their
+    # own next state is not compared and they may be in one design only.
+    changed = set()
+    for pattern in args.changed:
+        matched = {name for side in SIDES for name in cuts[side].registers if re.fullmatch(pattern, name)}
+        if not matched:
+            raise Failed(f"the changed-register pattern {pattern} matches no register")
+        changed |= matched
+    for side in SIDES:
+        cut = cuts[side]
+        cut.changed = sorted(name for name in cut.registers if name in changed)
+        for name in cut.changed:
+            del cut.registers[name]
+            for kind in ("next", "reset", "load", "load_data"):
+                cut.points.pop(f"{kind}:{name}", None)
+    for name in sorted(changed):
+        print(f"changed: {name}, not compared")
+
     # Prove
     problems = compare_structure(cuts)
     start = time.monotonic()
@@ -507,6 +527,7 @@ def main():
     parser.add_argument("--gate", default=".")
     parser.add_argument("--out", required=True)
     parser.add_argument("--tie", action="append", default=[], metavar="PORT=VALUE")
+    parser.add_argument("--changed", action="append", default=[], metavar="REGISTER_REGEX")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
     out = os.path.abspath(args.out)
