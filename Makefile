@@ -383,7 +383,7 @@ include scripts/equiv.mk
 signoff: views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory project-checks check-floorplan flat-timing xcheck sim-depth1 equiv-rtl-1-1 test-equiv-rtl || status=1; \
+	$(MAKE) --no-print-directory project-checks check-floorplan flat-timing xcheck sim-depth1 equiv-rtl-1-1 test-equiv-rtl report-crossings || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

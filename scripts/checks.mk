@@ -46,6 +46,20 @@ report-clock-leaves: libs
 	    $(CHECK_OPENROAD) scripts/report_clock_leaves.tcl > $(CHECK_DIR)/clock_leaves_$(LEAF_CORNER).log 2>&1; \
 	    status=$$?; $(CHECK_LINES) $(CHECK_DIR)/clock_leaves_$(LEAF_CORNER).log; exit $$status
 
+# CROSSINGS
+# A report, not a check: the worst path of each crossing against its bound,
+# and every Gray write pointer bit against the clk_core period, at SS.
+.PHONY: report-crossings
+
+report-crossings: libs
+	@mkdir -p $(CHECK_DIR)
+	@for mode in func shift; do \
+	    CORNER=SS MODE=$$mode CHECK_DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) \
+	        $(CHECK_OPENROAD) scripts/report_crossings.tcl > $(CHECK_DIR)/crossings_$$mode.log 2>&1 || \
+	        { tail -5 $(CHECK_DIR)/crossings_$$mode.log; exit 1; }; \
+	    $(CHECK_LINES) $(CHECK_DIR)/crossings_$$mode.log; \
+	done
+
 # SHIFT CLOCKS
 check-shift-clocks: libs
 	@mkdir -p $(CHECK_DIR)
