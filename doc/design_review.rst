@@ -144,3 +144,28 @@ Release 1.2 turns setup margin and clock power into power savings. Its order of 
      - serious
      - ``make equiv-rtl-1-1`` compares 1.1's RTL with the new RTL with every clock gate read as ENA or SE, scan_en at 0 and test_mode free. A macro clock pin is compared as its gate's enable, which must be high whenever the macro's own enable is.
      - EQUIV PASS on 12,911 points: 10,344 register bits, 1,075 output bits, 1,448 macro input bits, 20 macro clock enables and 12 read holds (commit 6674fee). ``make test-equiv-rtl`` fails on a write gate enabled by ren. Shift (scan_en at 1) is outside the proof and is covered by the scan shift simulation.
+
+Faults found after the sign-off of release 1.2
+----------------------------------------------
+
+Two faults were shown on the RTL and constraints of the 1.2 development build, each with a failing case. Both were fixed in one change, which was laid out again from synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 26 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1, a copy from before a far reset comes back
+     - CONTROL.oh_enable is 1 and the tables hold nonzero entries. rst_core_n falls, CONTROL is written 0 21 clk_apb cycles later, and rst_core_n rises 47 cycles after that. The first frame after the reset is built with oh_enable 1, because the core link's request, taken before the write, was up across the reset and was loaded again at its end. The same happens on the tx link with a map applied just after rst_tx_n falls: the lanes restart on the old map for about 8 clk_tx cycles.
+     - serious
+     - A copy link acknowledges without loading any request that its destination saw while in reset, so the next transfer carries the register as it is then. The table link keeps its reload.
+     - Parts core_control (test=reset_core) and map_apply_reset (test=lane_swap), at both depths. ``make test-copy-reset-bench`` shows that both fail on links that reload: the first frame carries table bytes with oh_enable 1, and the lanes restart on the map of before the reset.
+   * - F2, Gray pointer bound one launching period too wide
+     - A group write pointer steps 1, 2, 3 on two clk_core edges (Gray 001, 011, 010). Bit 1 takes 1,150 ps and bit 0 100 ps, both inside the old bound of 1,215 ps. A clk_tx edge 1,120 ps after the first step takes 000 while 3 is written, the read side sees the group empty, counts a false underflow, and the lanes send zeros until every group holds 32 entries again.
+     - serious
+     - clk_core to clk_tx is bounded at 1,000 ps in func and shift, the clk_core period.
+     - Sign-off's setup check in both modes, and ``make report-crossings``, which lists every pointer bit against the bound at SS.

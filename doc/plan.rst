@@ -151,12 +151,14 @@ each domain    its partners   reset state                                   two-
 
 clk_pt crosses to no other domain.
 
+Every path between two clocks ends in a two-flop synchronizer or in a register loaded under the handshake, so it has a bound and no hold check. The bound is one period of the capturing clock, without clock latency, except from clk_core to clk_tx. There it is 1,000 ps, the launching period, because a group write pointer steps every clk_core cycle and its Gray code is safe only while one step at most is in flight. A longer bound would let a bit that changed at one edge arrive after a bit that changed at the next, and a clk_tx edge between them could then take a pointer several entries behind.
+
 Resets
 ~~~~~~
 
 ASAP7 has no scan flop with an asynchronous reset, so the logic of each domain takes a synchronous reset from its own reset synchronizer. The pin clears a two-flop release stage at once, and two more flops synchronize the assertion too, so the reset state that the logic and the ports see changes only on clock edges. A reset that asserted asynchronously into the logic could reach the flops of one register on either side of an edge, for example a table write-enable that still captures 1 while its address bits already capture 0.
 
-The reset state of each domain is synchronized into every domain it talks to. The two sides of a crossing then meet again through a four-phase exchange. A side that enters reset raises a request and holds it until its partner acknowledges, and the partner clears its half while it sees the request. The lane buffer uses two such channels, core to tx and tx to core, so a reset pulse of any width on either side, even one that the partner's clock would not sample, leaves both pointer halves empty and in step. The register links run continually and carry CONTROL and the active lane map on every transfer, so they need no reset event at all. Configuration copies in clk_core and clk_tx reset to the APB defaults with their own domain, and every register that has a copy is sent again when the far side leaves reset.
+The reset state of each domain is synchronized into every domain it talks to. The two sides of a crossing then meet again through a four-phase exchange. A side that enters reset raises a request and holds it until its partner acknowledges, and the partner clears its half while it sees the request. The lane buffer uses two such channels, core to tx and tx to core, so a reset pulse of any width on either side, even one that the partner's clock would not sample, leaves both pointer halves empty and in step. The register links run continually and carry CONTROL and the active lane map on every transfer, so they need no reset event at all. Configuration copies in clk_core and clk_tx reset to the APB defaults with their own domain, and every register that has a copy is sent again when the far side leaves reset. A copy link acknowledges without loading any request that its destination saw while in reset, because the word was taken before the reset and may predate a register write made during it. The next transfer then carries the register as it is. The table link loads such a request again, as the Garmisch-FRM interface specifies for a table access in flight at a core reset.
 
 map_ready and apb_pready are gated at the pin by the reset state of their domain, so each port closes at the edge at which the logic behind it enters reset, and no transfer completes while that logic is in reset. Both paths start at a register and are timed as ordinary port paths. An APB access that needs a domain in reset ends at once with apb_pslverr, so the bus never waits on a stopped domain. The outcome of each reset alone is specified in the Garmisch-FRM interface, section Resets.
 
@@ -377,7 +379,7 @@ Each macro keeps its enable pin, and the gate sits in the SRAM or register-file 
 RTL freeze
 ----------
 
-The RTL was first frozen at commit 6f0aa81, after the first whole sign-off run on a routed database (run r03) had passed the bench, coverage, mutants, gate simulation, equivalence and the RTL comparison. A second reading of the plan then found that the reset state asserted asynchronously into synchronous logic (S4 in the design review), which is a fault of the RTL, so the freeze was lifted for that fix. Two more flops in each reset synchronizer landed in commit 34be354, and a trial with one staging clock gate per slice was reverted in commit 442200f. The RTL was frozen again at commit 442200f, and release 1.1 changed it as an ECO, by a patch applied to a copy. Release 1.2 folds that patch into the RTL (commit 9216c16) and ends the freeze for its power measures, each with its reason from the breakdown of run r14. The RTL of 1.2 gates the macro clock pins, and is proven equal to 1.1's by ``make equiv-rtl-1-1``.
+The RTL was first frozen at commit 6f0aa81, after the first whole sign-off run on a routed database (run r03) had passed the bench, coverage, mutants, gate simulation, equivalence and the RTL comparison. A second reading of the plan then found that the reset state asserted asynchronously into synchronous logic (S4 in the design review), which is a fault of the RTL, so the freeze was lifted for that fix. Two more flops in each reset synchronizer landed in commit 34be354, and a trial with one staging clock gate per slice was reverted in commit 442200f. The RTL was frozen again at commit 442200f, and release 1.1 changed it as an ECO, by a patch applied to a copy. Release 1.2 folds that patch into the RTL (commit 9216c16) and ends the freeze for its power measures, each with its reason from the breakdown of run r14. The RTL of 1.2 gates the macro clock pins, and its copy links drop a request that spanned a reset of their destination. ``make equiv-rtl-1-1`` proves it equal to 1.1's everywhere except at the destination registers of those two links, whose next state is left out of the comparison while their outputs stay shared.
 
 The outline is fixed at the freeze, and the specification's limits carry its die area as a goal of at most 23,557 um2. The flow takes the die as numbers from its settings, so a later netlist change moves the utilization and not the outline. They are derived once, from the scan netlist of the frozen RTL:
 
