@@ -83,7 +83,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff` with the mainline configuration on the lock, the design description, the testbench, the mutants and coverage, then the flow through placement, `signoff run --early` on the placed database, the floorplan check, the check that every scan chain member has a clock in shift mode, and the demonstrations that the flow's own stops, these checks and the bench's lane reset check fail on bad inputs.
+It runs `signoff` with the mainline configuration on the lock, the design description, the testbench, the mutants and coverage, then the flow through placement, `signoff run --early` on the placed database, the floorplan check, the check that every scan chain member has a clock in shift mode, and the demonstrations that the flow's own stops, these checks and the bench's lane reset and copy reset checks fail on bad inputs.
 
 Other targets:
 
@@ -93,20 +93,22 @@ Other targets:
 | `make xcheck` | four-state simulation in Icarus: no control output unknown after reset |
 | `make model-test`, `make vectors` | the reference model's self-test, and the bench's vectors |
 | `make test-lane-reset-bench` | the bench's run reset_tx on a copy of the RTL with release 1.0's lane map, which must fail with the lane reset message |
-| `make equiv-rtl-1-1`, `make test-equiv-rtl` | formal equivalence of release 1.1's RTL (from commit 9216c16 in git) and `rtl/`, with every clock gate read as its enable, scan_en at 0 and test_mode free, and the demonstration that it fails on a write gate enabled by the read enable |
+| `make test-copy-reset-bench` | the bench's runs reset_core and lane_swap on a copy of the RTL whose copy links load a request that spanned a reset of their destination, which must fail in part core_control and with the old map message |
+| `make equiv-rtl-1-1`, `make test-equiv-rtl` | formal equivalence of release 1.1's RTL (from commit 9216c16 in git) and `rtl/`, with every clock gate read as its enable, scan_en at 0 and test_mode free, except the destination registers of the two copy links, whose next state differs on purpose and is not compared, and the demonstration that it fails on a write gate enabled by the read enable |
 | `make synth scan floorplan pdn place` | the flow stages, each with its checkpoint in `build/garmisch_frm/` |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make cts route eco final views` | clock trees with the macro clock gates at their pins, routing, the hold ECO on the routed database in both modes with a last slew repair, fill and GDS, and then the hand-off views of the final database in `build/garmisch_frm/views/` |
 | `make handoff` | the views with the routed database, the GDS and the hold-fix area table by domain. The views stage itself reads every view back (abstract, Liberty and netlist with each SDC in OpenROAD or Yosys, GDS in KLayout) and times each corner's setup and hold views against the routed block. `make test-view-checks` and `make handoff` show these checks failing on bad views |
 | `make project-checks` | the project's own checks: clock trees, clocks of the scan chain members in shift, hold-fix area by domain and by kind of endpoint, SLVT share, utilization and the scan shift simulation |
 | `make power-breakdown` | where the power of the final database goes on the workload at TT and FF, by kind, clock domain, clock gate and net, and the cells with setup slack to spare at SS, from the parasitics and activity of the last sign-off run |
+| `make report-crossings` | the worst path of each clock crossing and every Gray write pointer bit against its bound at SS in both modes, on the final database and its SPEF |
 | `make report-clock-leaves` | the earliest and latest leaves of one clock (`LEAF_CLOCK`, default clk_core) with every tree cell on their paths, and the spread under each clock gate |
 | `make flat-timing`, `make test-flat-timing` | a top with two instances of the block timed flat at SS, TT and FF in both modes, against the block alone and its Liberty views, and the demonstration that the check fails on a missing SPEF and on a late clock |
 | `make signoff` | every stage from a clean checkout, the `signoff` run on `signoff/garmisch_frm.toml` and the project's checks |
 
 A stage is rebuilt when the content of its inputs changes. `THREADS` (default 8) pins the tools' thread count. `make equiv-rtl-1-1` and `make signoff` need the repository's git history back to commit 9216c16.
 
-Releases 1.0 and 1.1 rebuild from their own commits, which compared with the lock of their day (the limits alone), so `signoff lock` fails there against today's lock, which also holds the bench:
+Releases 1.0 and 1.1 rebuild from their own commits:
 
     git checkout cf95e0e && make signoff THREADS=8    # release 1.0, database 6_final
     git checkout 2118c24 && make signoff THREADS=8    # release 1.1, the ECO's database 7_eco
@@ -120,7 +122,7 @@ The flow needs the installed `signoff` command, which is the project's sign-off:
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, `frm_pkg.sv` first |
-| `tb/` | the top-level testbench, the macros' models and the bench vectors, which equal the lock, and the four-state bench |
+| `tb/` | the top-level testbench, the macros' models, the bench vectors and the four-state bench |
 | `model/` | the reference model |
 | `constraints/` | SDC for the func and shift modes, and the flow's repair SDC |
 | `flow/` | one script per stage |
