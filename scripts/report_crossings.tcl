@@ -39,7 +39,7 @@ if {[llength $pointer_flops] != 32} {
     error "found [llength $pointer_flops] Gray write pointer flops, expected 32"
 }
 puts "\nGray write pointers, every bit to clk_tx"
-report_checks -path_delay max -from $pointer_flops -to [get_clocks clk_tx] -group_path_count 30 -endpoint_path_count 1 \
+report_checks -path_delay max -from $pointer_flops -to [get_clocks clk_tx] -group_path_count 32 -endpoint_path_count 1 \
     -format end -digits 1
 puts "\nWorst Gray write pointer path"
 report_checks -path_delay max -from $pointer_flops -to [get_clocks clk_tx] -fields {slew cap fanout} -digits 1
