@@ -1,7 +1,7 @@
 Garmisch-FRM integration notes
 ==============================
 
-Garmisch-FRM is hardened flat as garmisch_frm, and the processor places two instances of it, one per 400G line. These notes give what the top needs to place, supply, clock, time and test the block. Release 1.2 is a new implementation from synthesis of the RTL of release 1.1, whose lane reset patch it folds in, with each macro clock pin gated by its macro's own enable to save power. Its outline, pins, power grid and constraints are 1.1's, and its clock trees and placement are new. Its figures come from run r15, the development run of 1.2, unless another run is named, and release 1.1's from run r11. Release 1.2 is not released yet (see the README). The ports and registers themselves are specified in the Garmisch-FRM interface.
+Garmisch-FRM is hardened flat as garmisch_frm, and the processor places two instances of it, one per 400G line. These notes give what the top needs to place, supply, clock, time and test the block. Release 1.3 is the one to integrate. It is implemented from synthesis like 1.2, which gates each macro clock pin by its macro's own enable to save power, and it also fixes the register file's copies after a far reset and bounds the Gray write pointers at 1,000 ps. Its outline, pins, power grid and port budgets are those of 1.1 and 1.2, and its clock trees and placement are its own. Its figures come from run r18 unless another run is named, those of release 1.2 from r15 (rebuilt in r17) and those of 1.1 from r11. The ports and registers themselves are specified in the Garmisch-FRM interface.
 
 Outline and orientation
 -----------------------
@@ -12,7 +12,7 @@ Item                         Value
 die                          171.072 x 137.700 um (23,557 um2)
 core                         166.752 x 133.380 um, 2.16 um in from each die edge
 placement grid               rows of 0.270 um, sites of 0.054 um
-utilization                  51.9% at the floorplan, 55.1% routed (r15)
+utilization                  51.9% at the floorplan, 54.3% routed
 macros                       4 fakeram_256x64, 8 fakeregfile_128x64, all inside the core
 ============================ ==========================================
 
@@ -53,9 +53,9 @@ Supply
 Item                     Value
 ======================== ===================================================================
 supply pins              vertical M9 straps 1.6 um wide at a pitch of 10.8 um: VSS with its west edge at x = 4.36 + 10.8k um (16 straps), VDD at x = 7.56 + 10.8k um (15 straps)
-power on the workload    100.0 mW at TT (0.7 V), test=workload, func mode, and 109.1 mW at FF with the same activity. Release 1.1 drew 115.5 mW at TT
-static IR drop           VSS 1.13% (7.9 mV), VDD 0.85% (5.9 mV), both at regfile g_ram[0] (1.1: VSS 1.23%, VDD 0.92%)
-share of the 3% budget   the top's grid may drop at most 1.77% at the block's M9 pins, as set on 1.1's 1.23%. The block of 1.2 takes 1.13%
+power on the workload    100.3 mW at TT (0.7 V), test=workload, func mode, and 109.4 mW at FF with the same activity. Release 1.1 drew 115.5 mW and 1.2 100.0 mW at TT
+static IR drop           VSS 1.14% (8.0 mV), VDD 0.85% (5.9 mV), both at regfile g_ram[0] (1.1: VSS 1.23%, VDD 0.92%)
+share of the 3% budget   the top's grid may drop at most 1.77% at the block's M9 pins, as set on 1.1's 1.23%. The block of 1.3 takes 1.14%
 ======================== ===================================================================
 
 Sign-off measures the drop with ideal supplies on every M9 pin shape, so the top's drop adds to it. The macros' power is taken at 3 mW per fakeram_256x64 and 2.5 mW per fakeregfile_128x64 on top of their Liberty, so the power and the drop are estimates.
@@ -68,39 +68,42 @@ Each clock enters at one pin and has a clock buffer right at the pin. The tree i
 ========= ====== ======== ======================= ========================= ==================
 Clock     Edge   Period   Insertion SS / TT / FF  Mean arrival SS / TT / FF Skew SS / TT / FF
 ========= ====== ======== ======================= ========================= ==================
-clk_core  west   1.000 ns 289.4 / 231.2 / 202.1   244.1 / 190.5 / 162.9     64.0 / 59.2 / 58.1
-clk_tx    east   1.215 ns 254.3 / 209.4 / 187.1   228.7 / 186.4 / 164.6     54.6 / 47.5 / 44.8
-clk_pt    north  1.000 ns 156.4 / 125.6 / 110.0   137.6 / 110.6 /  96.8     27.8 / 23.1 / 21.0
-clk_apb   west   10.0 ns  182.3 / 138.1 / 118.9   170.6 / 131.0 / 110.7     11.8 /  8.0 / 10.9
+clk_core  west   1.000 ns 273.4 / 223.5 / 197.3   235.4 / 184.4 / 158.2     58.8 / 53.8 / 50.7
+clk_tx    east   1.215 ns 251.9 / 204.6 / 181.3   231.4 / 187.9 / 165.5     44.9 / 35.8 / 32.9
+clk_pt    north  1.000 ns 153.0 / 123.0 / 108.0   134.0 / 107.5 /  94.0     28.9 / 24.8 / 23.0
+clk_apb   west   10.0 ns  184.6 / 140.9 / 121.2   171.1 / 131.8 / 111.5     12.8 / 11.0 / 13.1
 ========= ====== ======== ======================= ========================= ==================
 
-All figures are in ps, from r15. Against release 1.1 the mean arrivals moved by +9.8 / +7.2 / +5.8 ps on clk_core, -3.8 / -2.6 / -2.0 ps on clk_tx, -0.3 ps on clk_pt and +1.1 / +0.9 / +0.6 ps on clk_apb at SS / TT / FF, each inside the 10 ps that the sign-off goals of 1.2 allow, so the neighbours' budgets stand. The clk_core move is 0.2 ps inside that bound at SS. It comes mostly from the clock buffers of the macro clock gates, which hang on the level-one nets of clk_core, so a neighbour on the mapper or scan ports that kept exactly 1.1's budget into the block has up to 9.8 ps less setup margin on it and as much more on the paths out. The four clocks are asynchronous to one another, and every crossing inside the block is synchronized, so the top needs no relation between them. clk_tx is timed at 1.215 ns, which covers the 822.3 MHz lane clock.
+All figures are in ps, from r18 (release 1.3). Against release 1.1 the mean arrivals moved by +1.1 ps on clk_core, -1.1 ps on clk_tx, -4.0 / -3.4 / -3.1 ps on clk_pt and +1.6 / +1.6 / +1.5 ps on clk_apb at SS / TT / FF, each inside the 10 ps that the sign-off goals allow, so the neighbours' budgets stand. The four clocks are asynchronous to one another, and every crossing inside the block is synchronized, so the top needs no relation between them. clk_tx is timed at 1.215 ns, which covers the 822.3 MHz lane clock.
 
-clk_pt only clocks the two pass-through stages. The DSP launches pt_in_data and the deframer captures pt_out_data on their own clk_pt trees. Their budgets (below) count from the block's mean clk_pt arrival, 137.9 ps at SS in release 1.1 and 137.6 ps in 1.2, so a neighbour whose register clock arrives later than that by some amount loses that amount of its setup budget on the path into the block, and gains it on the path out, and the reverse holds for hold. Neighbours built to the same 350 ps insertion limit, with their mean arrival near 138 ps at SS (97 ps at FF), use the budgets as they stand.
+clk_pt only clocks the two pass-through stages. The DSP launches pt_in_data and the deframer captures pt_out_data on their own clk_pt trees. Their budgets (below) count from the block's mean clk_pt arrival, 137.9 ps at SS in release 1.1 and 134.0 ps in 1.3, so a neighbour whose register clock arrives later than that by some amount loses that amount of its setup budget on the path into the block, and gains it on the path out, and the reverse holds for hold. Neighbours built to the same 350 ps insertion limit, with their mean arrival near 138 ps at SS (97 ps at FF), use the budgets as they stand.
 
-The worst hold slack inside the block is +1.05 ps at FF in r15, from u_oh_table.merge_q[41] to the data input of table T3, which is the hold ECO's margin of 1 ps. In release 1.1 it was +1.1 ps on a scan-in step in clk_core. The constraints drive every clock pin with a BUFx2. With a BUFx24 (8 ps of slew at clk_core) or an HB1xp67 (30 ps) there instead, the worst and the twentieth worst hold slack between registers at FF moved by less than 0.01 ps on r06's database, so the slew of the top's clock at the pins does not take the margin.
+The worst hold slack inside the block is +1.11 ps at FF in r18, from u_lane_buffer.g_ram[2].u_ram.wdata[24] to the data input of its register file, which is the hold ECO's margin of 1 ps. The constraints drive every clock pin with a BUFx2. With a BUFx24 (8 ps of slew at clk_core) or an HB1xp67 (30 ps) there instead, the worst and the twentieth worst hold slack between registers at FF moved by less than 0.01 ps on r06's database, so the slew of the top's clock at the pins does not take the margin.
 
 Two instances, timed flat
 -------------------------
 
 ``make flat-timing`` times a top with two instances, u_line0 and u_line1, each with the final netlist and the hand-off SPEF read with ``read_spef -path``, at SS, TT and FF in func and shift. Every block port has a top port of its own, the neighbours stay outside, and the hand-off SDC of the mode is read once per instance, so the budgets count from each instance's own reference registers. Each clock pin is driven by a BUFx12f_ASAP7_75t_SL. The block's own trees end in that buffer, and each clock pin feeds one, so a top tree built with the same settings reaches the pin from such a leaf.
 
-In run r08 on release 1.0's database, internal setup and hold in the top equalled the block alone at every corner and mode, with the worst hold at +1.00 ps at FF in both. The driver delays launch and capture alike (3.9 and 3.75 ps at FF), and CRPR takes back all but 0.18 ps of the spread. The ECO therefore kept its hold margin of 1 ps. On the database of release 1.1 (run r11) and on that of 1.2 (run r15) the flat top gave these internal slacks, in ps, identical for both instances:
+In run r08 on release 1.0's database, internal setup and hold in the top equalled the block alone at every corner and mode, with the worst hold at +1.00 ps at FF in both. The driver delays launch and capture alike (3.9 and 3.75 ps at FF), and CRPR takes back all but 0.18 ps of the spread. The ECO therefore kept its hold margin of 1 ps. On the databases of release 1.1 (run r11), 1.2 (run r15) and 1.3 (run r18) the flat top gave these internal slacks, in ps, identical for both instances:
 
 ====== ======= ========== ========= =========== ==========
 Corner Release Setup func Hold func Setup shift Hold shift
 ====== ======= ========== ========= =========== ==========
 SS     1.1     +124.69    +21.78    +732.25     +21.78
 SS     1.2     +196.54    +20.27    +740.83     +20.27
+SS     1.3     +150.27    +22.33    +749.74     +22.33
 TT     1.1     +388.73    +9.35     +815.93     +9.35
 TT     1.2     +403.80    +9.75     +823.76     +9.75
+TT     1.3     +395.22    +9.79     +829.07     +9.79
 FF     1.1     +431.07    +1.12     +859.43     +1.12
 FF     1.2     +425.70    +1.07     +868.19     +1.07
+FF     1.3     +419.26    +1.10     +869.90     +1.10
 ====== ======= ========== ========= =========== ==========
 
-In 1.2 the flat top's internal hold at FF is 0.02 ps better than the block alone (+1.05 ps), and the worst setup of the block, +148.1 ps at SS, is on the map\_ inputs.
+In 1.3 the flat top's internal hold at FF is 0.01 ps worse than the block alone (+1.11 ps), and its internal setup at SS equals the block's worst, +150.3 ps.
 
-Port slacks in the flat top were within 0.2 ps (FF) to 1.4 ps (SS) of the block alone, the flat top being the better side, in r08, r11 and r15. The one exception is scan_en setup in shift, 2.0 ps (SS) to 3.75 ps (FF) worse flat, because its bound (``set_max_delay`` from scan_en) has no capture clock and so counts the top driver's insertion in full. No wire of the top was extracted, so coupling to top routes over or beside the block is not covered, and an MY instance was not timed.
+Port slacks in the flat top were within 0.2 ps (FF) to 1.4 ps (SS) of the block alone, the flat top being the better side, in r08, r11, r15 and r18. The one exception is scan_en setup in shift, 2.0 ps (SS) to 3.8 ps (FF) worse flat, because its bound (``set_max_delay`` from scan_en) has no capture clock and so counts the top driver's insertion in full. No wire of the top was extracted, so coupling to top routes over or beside the block is not covered, and an MY instance was not timed.
 
 Port budgets
 ------------
@@ -145,7 +148,7 @@ apb_prdata      133.5 to 228.8 ps    94.0 to 154.1 ps     68.0 to 112.9 ps
 
 The input arcs are the same in both views.
 
-``make views`` places each corner's pair of views under a top with the block's ports and compares every port's setup and hold slack with the routed block's at the same corner, on the hand-off SPEF, with the block's derates on both sides and every clock at its pin. In r11 the largest difference was 1.25 ps at SS, 1.19 ps at TT and 1.08 ps at FF, and in r15 1.84, 1.69 and 1.50 ps, all on setup at pt_out_data[251], against a tolerance of 2 ps.
+``make views`` places each corner's pair of views under a top with the block's ports and compares every port's setup and hold slack with the routed block's at the same corner, on the hand-off SPEF, with the block's derates on both sides and every clock at its pin. In r18 the largest difference was 1.38 ps at SS, 1.33 ps at TT and 1.21 ps at FF, all on setup at pt_out_data[252], against a tolerance of 2 ps (1.25, 1.19 and 1.08 ps in r11, and 1.84, 1.69 and 1.50 ps in r15).
 
 write_timing_model gives constraints and delay tables that depend on the load alone, so the slew of the top's drivers cannot enter a view afterwards. Release 1.0 wrote the views with an ideal edge at every pin, and against the flat top of two instances they read 2.2 to 3.5 ps optimistic on port setup at SS and up to 2.1 ps pessimistic on scan\_ hold at TT (r08). Since release 1.1 the views stage takes each input's transition under the top's driver on the pin's own wire from the hand-off SPEF, and writes the model at it: a BUFx12f_ASAP7_75t_SL at each clock pin, as the block's own trees end in, and the constraints' BUFx2_ASAP7_75t_R at each data pin. That gives 7.4 to 8.2 ps at the clock pins at SS (4.8 to 5.1 ps at FF) and a median of 15.7 ps at the data pins (7.5 ps at FF). Against the flat top with the same drivers, the views then read within 1.66 ps of flat timing in every port group, corner and check (r10 on 1.0's database, and r11 on 1.1's). The largest difference left is scan\_ hold, which the views read up to 1.66 ps optimistic at scan_in[4], because OpenSTA counts the pin's wire behind a set transition as 1.4 ps longer than behind the driver itself. A top with other drivers was not timed against these views; a top whose port margins are tighter than these differences should time the block flat, with ``make flat-timing`` as the example.
 
@@ -187,19 +190,19 @@ The project's shift simulation flushes every chain through the routed netlist (8
 Hold-fix cells
 --------------
 
-The hold-fix cells by the clock of the endpoint that they serve, from the project's hold-area check on r15:
+The hold-fix cells by the clock of the endpoint that they serve, from the project's hold-area check on r18:
 
 ========= ======= ========== ================================
 Clock     Cells   Area um2   Share of standard-cell area
 ========= ======= ========== ================================
-clk_core  2,472   180.1      2.50%
-clk_tx    105     7.7        0.11%
-clk_pt    30      2.2        0.03%
-clk_apb   14      1.0        0.01%
-all       2,621   191.0      2.65%
+clk_core  2,419   176.2      2.51%
+clk_tx    128     9.3        0.13%
+clk_pt    26      1.9        0.03%
+clk_apb   27      2.0        0.03%
+all       2,600   189.4      2.70%
 ========= ======= ========== ================================
 
-The standard-cell area is 7,207.9 um2 in 45,862 cells. Release 1.1 had 2,501 hold cells (2.53%). The largest class by endpoint is the map_data inputs (1.26%), followed by the macro inputs (0.85%), which meet their 0 ps minimum input delay at registers next to the pins.
+The standard-cell area is 7,011.7 um2 in 45,394 cells. Release 1.1 had 2,501 hold cells (2.53%) and 1.2 had 2,621 (2.65%). The largest class by endpoint is the map_data inputs (1.19%), followed by the macro inputs (1.07%), which meet their 0 ps minimum input delay at registers next to the pins.
 
 Estimates
 ---------

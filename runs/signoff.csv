@@ -1,18 +1,18 @@
 name,figure,value
 garmisch_frm,bench_frame_cycles,1162
-garmisch_frm,cell_area_um2,7207.86
+garmisch_frm,cell_area_um2,7011.74
 garmisch_frm,core_area_um2,22241.4
 garmisch_frm,die_area_um2,23556.6
-garmisch_frm,excepted_endpoints,5082
+garmisch_frm,excepted_endpoints,5008
 garmisch_frm,exceptions,22
-garmisch_frm,hold_slack_ns,0.001051
+garmisch_frm,hold_slack_ns,0.001109
 garmisch_frm,max_delays_ns,12.215
 garmisch_frm,period_ns,1
-garmisch_frm,power_mw,99.9905
-garmisch_frm,setup_slack_ns,0.14807
-garmisch_frm,synth_cells,40528
-garmisch_frm,timed_endpoints,45627
-garmisch_frm,wire_length_um,534561
+garmisch_frm,power_mw,100.258
+garmisch_frm,setup_slack_ns,0.150271
+garmisch_frm,synth_cells,40508
+garmisch_frm,timed_endpoints,45553
+garmisch_frm,wire_length_um,536269
 garmisch_frm-eco,bench_frame_cycles,1162
 garmisch_frm-eco,cell_area_um2,7193.61
 garmisch_frm-eco,core_area_um2,22241.4
