@@ -379,7 +379,7 @@ Each macro keeps its enable pin, and the gate sits in the SRAM or register-file 
 RTL freeze
 ----------
 
-The RTL was first frozen at commit 6f0aa81, after the first whole sign-off run on a routed database (run r03) had passed the bench, coverage, mutants, gate simulation, equivalence and the RTL comparison. A second reading of the plan then found that the reset state asserted asynchronously into synchronous logic (S4 in the design review), which is a fault of the RTL, so the freeze was lifted for that fix. Two more flops in each reset synchronizer landed in commit 34be354, and a trial with one staging clock gate per slice was reverted in commit 442200f. The RTL was frozen again at commit 442200f, and release 1.1 changed it as an ECO, by a patch applied to a copy. Release 1.2 folds that patch into the RTL (commit 9216c16) and ends the freeze for its power measures, each with its reason from the breakdown of run r14. The RTL of 1.2 gates the macro clock pins, and its copy links drop a request that spanned a reset of their destination. ``make equiv-rtl-1-1`` proves it equal to 1.1's everywhere except at the destination registers of those two links, whose next state is left out of the comparison while their outputs stay shared.
+The RTL was first frozen at commit 6f0aa81, after the first whole sign-off run on a routed database (run r03) had passed the bench, coverage, mutants, gate simulation, equivalence and the RTL comparison. A second reading of the plan then found that the reset state asserted asynchronously into synchronous logic (S4 in the design review), which is a fault of the RTL, so the freeze was lifted for that fix. Two more flops in each reset synchronizer landed in commit 34be354, and a trial with one staging clock gate per slice was reverted in commit 442200f. The RTL was frozen again at commit 442200f, and release 1.1 changed it as an ECO, by a patch applied to a copy. Release 1.2 folds that patch into the RTL (commit 9216c16) and ends the freeze for its power measures, each with its reason from the breakdown of run r14. The RTL of 1.2 gates the macro clock pins. The RTL of 1.3 also makes its copy links drop a request that spanned a reset of their destination. ``make equiv-rtl-1-1`` proves the RTL at the head equal to 1.1's everywhere except at the destination registers of those two links, whose next state is left out of the comparison while their outputs stay shared.
 
 The outline is fixed at the freeze, and the specification's limits carry its die area as a goal of at most 23,557 um2. The flow takes the die as numbers from its settings, so a later netlist change moves the utilization and not the outline. They are derived once, from the scan netlist of the frozen RTL:
 
